@@ -40,7 +40,9 @@ write_spef $results/5_eco_routed.spef
 read_spef $results/5_eco_routed.spef
 report_slack "routed"
 
-# hold first, with buffers that are few and local; setup only where it still fails
+# slew and load on the extracted wires, then hold with buffers that are few and local, and setup only
+# where it still fails
+repair_design -slew_margin 5
 repair_timing -hold -hold_margin 2
 if {[worst_slack -max -scene slow] < 0} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning

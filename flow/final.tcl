@@ -26,5 +26,8 @@ foreach scene {slow fast} {
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $results/6_final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $results/6_final_hold.rpt
+# limits with scan_en free, as sign-off checks the slews of the held tree too
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final_limits.rpt
+set_case_analysis 0 [get_ports scan_en]
 report_design_area

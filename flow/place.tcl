@@ -8,6 +8,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source flow/scan_stitch.tcl
 
+# every port meets a buffer of its own
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
