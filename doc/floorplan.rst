@@ -256,10 +256,13 @@ Rails join M5 through stacked vias. The grid builder makes no via between the
 minimum-width M5 and M6 straps, so ``flow/pdn.tcl`` places the technology's
 ``VIA56`` at each crossing of two straps of one net (16,437 of them). The
 M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, as
-the kit's V6 and V8 spacing rules need. Each memory's M4 supply rails join the
-M5 straps that cross it. The router's checker, run on the floorplan database,
-finds no violation in the grid, the blocked tracks and the taps. Static IR
-drop has not been analysed yet.
+the kit's V6 and V8 spacing rules need. The M7 straps run to the die's edge.
+Where an M7 strap stopped at the last M8 strap of its net, the end cut of the
+V7 array lay 4 nm inside the M7 end, and the sign-off DRC deck reported 24
+markers of V7.M7.EN.1 (11 nm on two opposite sides) along the north edge of
+the core. Each memory's M4 supply rails join the M5 straps that cross it. The
+router's checker, run on the floorplan database, finds no violation in the
+grid, the blocked tracks and the taps.
 
 Manufacturability rules
 -----------------------

@@ -27,10 +27,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 straps keep the layer's own width, because the only via to a narrow M6 strap takes no wider M5
 add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 1.176 -pitch 2.4 -offset 0.3
-foreach layer {M6 M7} {
+# M7 straps run to the die's edge, because one that stops at the last M8 strap leaves the end cut of its
+# V7 array 4 nm inside the metal (V7.M7.EN.1)
+foreach layer {M6 M7} extend {{} -extend_to_boundary} {
   add_pdn_stripe -grid core -layer $layer -width $strap_width($layer) \
     -spacing [expr {5 * $strap_gap($layer) - $strap_width($layer)}] -pitch [expr {10 * $strap_gap($layer)}] \
-    -offset $strap_offset($layer)
+    -offset $strap_offset($layer) {*}$extend
 }
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 2
