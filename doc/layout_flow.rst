@@ -60,9 +60,24 @@ Clock trees
 
 The placement is first spread again by the placer, starting from the placed
 database, with timing and room for routes at the same target density of 0.60
-(see Congestion below). The scan enable tree that the stitching built is
-marked don't-touch before this step, so no later repair resizes, buffers or
-removes it. The chains keep the order that the stitching gave them.
+(see Congestion below). The chains keep the order that the stitching gave
+them.
+
+The scan enable tree is then built again on the spread placement by
+``flow/scan_enable_tree.tcl``, which the stitching also uses. It takes out
+the tree that is there, returns its loads to the ``scan_en`` net and splits
+them by halving the longer side of their bounding box until each cluster
+holds at most 16 scan enables. Each cluster gets a ``BUFx4`` at its centre.
+The buffers are clustered again in groups of at most eight under ``BUFx6f``
+and then ``BUFx12f`` buffers, and the root buffer stands just inside the
+core beside the ``scan_en`` pin. Both modes hold ``scan_en`` by case
+analysis, so the timer computes no slew on the tree and repair never sees
+it, while sign-off checks the slew at every scan enable. The case analysis is
+therefore lifted for one ``repair_design`` pass, which fixes the long upper
+nets, and the tree's buffers and nets are then marked don't-touch so that no
+later repair resizes or removes them. On the placement that the tree of the
+stitching was built for, leaves of 24 loads reached 0.397 ns at SS after the
+spreading moved their loads, against a limit of 0.32 ns.
 
 The tree builder then builds both trees from their pins, ``core_clk`` from
 the middle of the south edge and ``host_clk`` from the north edge, with the
@@ -187,12 +202,27 @@ ECO stage
 
 ``make eco`` repairs the routed database on extracted parasitics. It opens an
 incremental global route, extracts the parasitics and reads them back as
-SPEF, repairs hold with a margin of 2 ps and then setup if it still fails,
+SPEF, repairs slew and load with a margin of 5 %, then hold with a margin of
+2 ps and then setup if it still fails,
 legalizes the new cells, closes the incremental route and routes in detail
 what changed. The trunk nets keep their layers through the same hook as in the
 route stage. The router's own check finds no violation on its result. The
 final stage takes the ECO's database unless ``ROUTED_STAGE=5_route`` is
 given.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration takes into
+``build/handoff``: the GDS, the final netlist, the extracted SPEF, the
+constraints of both modes, an abstract LEF and a Liberty timing view for each
+of the SS, TT and FF corners. Each timing view is written in a session that
+has read only its own corner's libraries, since with several corners loaded a
+view takes delays from the wrong one. The views are written from the
+functional constraints without the ports' driving cells, so that the
+integrating level does not count its own drivers twice. The memories keep
+their typical view at every corner, so the memory paths in the SS and FF views
+are estimates.
 
 Checks
 ------

@@ -25,20 +25,26 @@ endef
 
 .PHONY: rules floorplan scan place picture check-floorplan
 
+# the outline as a file, so that a change of it alone, and no other edit here, redoes the rules and the floorplan
+OUTLINE_FILE := $(shell mkdir -p $(STAMPS); \
+  [ "$$(cat $(STAMPS)/outline 2>/dev/null)" = "$(DIE_AREA) / $(CORE_AREA) / $(PLACE_DENSITY)" ] \
+  || echo "$(DIE_AREA) / $(CORE_AREA) / $(PLACE_DENSITY)" > $(STAMPS)/outline; \
+  echo $(STAMPS)/outline)
+
 # manufacturability rules from the kit
 RULE_INPUTS := flow/make_rules.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 rules: $(RULES)/summary.txt
 
-$(RULES)/summary.txt: $(call stamp,rules,$(RULE_INPUTS) flow/flow.mk)
+$(RULES)/summary.txt: $(call stamp,rules,$(RULE_INPUTS) $(OUTLINE_FILE))
 	tclsh flow/make_rules.tcl $(RULES) $(wordlist 2,3,$(RULE_INPUTS)) "$(DIE_AREA)" "$(CORE_AREA)" \
 	  $(wordlist 4,5,$(RULE_INPUTS))
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 
 $(LAYOUT)/1_floorplan.odb: $(call stamp,floorplan,$(wildcard $(STAMPS)/synth $(SYNTH_NETLIST)) $(STAMPS)/rules $(SDC_FILES) \
-    flow/flow.mk flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl) \
+    $(OUTLINE_FILE) flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl) \
     $(RULES)/summary.txt | $(SYNTH_NETLIST)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
@@ -49,7 +55,7 @@ $(LAYOUT)/2_scan.odb: $(call stamp,scan,$(STAMPS)/floorplan flow/scan_swap.tcl) 
 
 place: $(LAYOUT)/3_place.odb
 
-$(LAYOUT)/3_place.odb: $(call stamp,place,$(STAMPS)/scan flow/place.tcl flow/scan_stitch.tcl) \
+$(LAYOUT)/3_place.odb: $(call stamp,place,$(STAMPS)/scan flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl) \
     $(LAYOUT)/2_scan.odb
 	$(call run_stage,flow/place.tcl,3_place)
 	grep '^place:' $(LAYOUT)/3_place.log
@@ -66,11 +72,11 @@ CHECK_DEF ?= $(LAYOUT)/3_place.def
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(LAYOUT_ENV) CHECK_DEF=$(CHECK_DEF) SCAN_DEF=$(LAYOUT)/2_scan.def $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: cts route eco final gds layout check-rules clock-report slvt-share
+.PHONY: cts route eco final gds layout check-rules clock-report slvt-share handoff
 
 cts: $(LAYOUT)/4_cts.odb
 
-$(LAYOUT)/4_cts.odb: $(call stamp,cts,$(STAMPS)/place flow/cts.tcl flow/corners.tcl) $(LAYOUT)/3_place.odb
+$(LAYOUT)/4_cts.odb: $(call stamp,cts,$(STAMPS)/place flow/cts.tcl flow/scan_enable_tree.tcl flow/corners.tcl) $(LAYOUT)/3_place.odb
 	$(call run_stage,flow/cts.tcl,4_cts)
 	grep '^cts:' $(LAYOUT)/4_cts.log
 
@@ -95,6 +101,9 @@ $(LAYOUT)/5_eco.odb: $(call stamp,eco,$(STAMPS)/route flow/eco.tcl) $(LAYOUT)/5_
 	grep '^eco:' $(LAYOUT)/5_eco.log
 
 final: $(LAYOUT)/6_final.odb
+
+# the netlist is written with the final database
+$(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb ;
 
 $(LAYOUT)/6_final.odb: $(call stamp,final,$(STAMPS)/$(ROUTED_STAGE:5_%=%) flow/final.tcl) $(LAYOUT)/$(ROUTED_STAGE).odb
 	$(call run_stage,flow/final.tcl,6_final)
@@ -129,3 +138,26 @@ clock-report:
 SLVT_DEF ?= $(LAYOUT)/6_final.def
 slvt-share:
 	$(LAYOUT_ENV) CHECK_DEF=$(SLVT_DEF) $(PNR) scripts/slvt_share.tcl
+
+# hand-off views: layout, abstract, a timing view for each corner, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: $(HANDOFF)/done
+
+$(HANDOFF)/done: $(call stamp,handoff,$(STAMPS)/gds flow/handoff.tcl $(SDC_FILES)) $(LAYOUT)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(LAYOUT)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(LAYOUT)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(LAYOUT)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(SDC_FILES) $(HANDOFF)/
+	# the timing views take their ports undriven, so that the top's own drivers are not counted twice
+	sed 's/braeburn_pi.common.sdc/braeburn_pi.model_common.sdc/' $(SDC_FUNC) > $(HANDOFF)/$(DESIGN).model.sdc
+	grep -v '^set_driving_cell' constraints/$(DESIGN).common.sdc > $(HANDOFF)/$(DESIGN).model_common.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl \
+	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || { tail -n 30 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	grep -h '^handoff:' $(HANDOFF)/handoff_*.log
+	touch $@
