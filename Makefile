@@ -27,7 +27,7 @@ stamp = $(shell mkdir -p $(STAMPS); \
 all: place
 
 help:
-	@echo "targets: synth place layout bench equivalence model check-floorplan signoff-function signoff-early signoff ci clean"
+	@echo "targets: synth place layout handoff bench equivalence model check-floorplan signoff-function signoff-early signoff ci clean"
 
 include tools/tools.mk
 include tools/verify.mk
@@ -61,6 +61,8 @@ signoff: gds
 	$(MAKE) clock-report CLOCK_DEF=$(LAYOUT)/6_final.def
 	$(MAKE) scan-sim SCAN_LAYOUT=$(LAYOUT)/6_final.odb
 	$(MAKE) x-check
+	$(MAKE) equivalence
+	$(MAKE) handoff
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/signoff_full.log
 
 # continuous integration, the README's test command
@@ -73,9 +75,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-slack
 	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules
-	@# an undecided or failed proof passes only as a listed miss
-	$(MAKE) equivalence || { grep -q '^equivalence[[:space:]]' signoff/pending \
-	  && echo "open  equivalence: listed in signoff/pending"; }
+	$(MAKE) equivalence
 
 .PHONY: clean
 clean:

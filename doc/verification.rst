@@ -603,6 +603,39 @@ cycles after the release and ``cpl_ready`` must be high at the end.
        (``make x-check-broken``)
      - fail, ``cmd_ready`` unknown 50 ps after the fall
 
+Equivalence
+-----------
+
+``make equivalence`` proves the last netlist of the flow,
+``build/layout/6_final.v``, equal to the RTL with ``scan_en`` held at 0. A
+copy of the netlist without the physical-only cells (fill, taps) is compared
+with a reference written from the RTL, each memory compared at its pins. Both
+sides lose ``scan_out``, because the netlist drives it from the chains and the
+RTL ties it low. The registers are matched freely with the names that
+synthesis kept, and the netlist must behave as the RTL does from any power-up
+state, so no reset is named. Both clocks are named, and glitches on clocks and
+resets are not looked for, since the crossings are checked by sign-off.
+
+The RTL gives an unknown value in three places that synthesis was free to
+fill: the three-entry walk buffer of the accumulator read at a pointer of 3,
+which the pointer never reaches, and the default arms of two one-hot selects
+in the core side of the ingress. The proof takes these as don't-care. With
+every unknown taken as a free value instead, the proof never ended, since it
+then had to show that the pointer cannot reach 3 from any power-up state.
+
+.. list-table:: Equivalence runs
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+   * - Synthesized netlist of the frozen RTL
+     - equivalent, about 40 s
+   * - Routed netlist of the frozen RTL, scan chains stitched
+     - equivalent, about 60 s
+   * - The same with the inverter before ``sts_valid`` swapped for a buffer
+       (``make equivalence-broken``)
+     - not equivalent (exit 1) after about 9 minutes, so the target passes
+
 Make targets
 ------------
 
@@ -623,6 +656,12 @@ Make targets
    * - ``x-check-broken``
      - The same on a copy of the RTL whose ``cmd_ready`` has no clear, which
        must fail
+   * - ``equivalence``
+     - The equivalence proof of ``EQUIV_NETLIST`` against the RTL, by default
+       the final netlist of the layout
+   * - ``equivalence-broken``
+     - The same on a copy whose ``sts_valid`` driver is swapped, which must
+       end with a difference
 
 Not covered
 -----------
