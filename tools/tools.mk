@@ -83,10 +83,10 @@ bench-poppy:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@$(call bench_loop,$(BENCH_DIR)/poppy,$(POPPY_RUN))
 
-# equivalence of the synthesized netlist with the RTL
-# another netlist can be checked with EQUIV_NETLIST, and its LANES with EQUIV_LANES
+# equivalence of the last netlist of the flow with the RTL; the synthesized one can be checked with
+# EQUIV_NETLIST=$(SYNTH_NETLIST), and another LANES with EQUIV_LANES
 # the checker refuses inputs behind a link or in its own folder, so it runs in the real folder with its inputs one level down
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NETLIST ?= $(BUILD)/layout/6_final.v
 EQUIV_LANES ?= $(LANES)
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 STD_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
@@ -105,35 +105,49 @@ comma := ,
 space := $() $()
 quoted = [$(subst $(space),$(comma)$(space),$(foreach f,$(1),'$(f)'))]
 
-.PHONY: eqcheck equivalence
+.PHONY: eqcheck equivalence equivalence-broken
 equivalence: eqcheck
 
+# job in $(1), netlist copy made with the options in $(2)
+# scan_out leaves both sides, since only the netlist has the chains that drive it; the golden's x
+# values (the walk buffer read at a pointer of 3, and the defaults of one-hot selects) are don't-care,
+# as synthesis took them
+define equivalence_job
+rm -rf $(1)
+mkdir -p $(1)/in
+python3 scripts/equivalence_netlist.py $(EQUIV_NETLIST) $(1)/in/$(DESIGN).v scan_out $(2)
+cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+$(SYNTH) ref --top $(DESIGN) -G LANES=$(EQUIV_LANES) $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1 \
+  || { tail -n 30 $(1)/ref.log; exit 1; }
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/$(DESIGN).v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "liberty_files: $(call quoted,$(STD_LIBS) $(MACRO_LIBS))"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['core_clk', 'host_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1800"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; \
+} > $(1)/job.yaml
+endef
+
 eqcheck: $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/$(DESIGN).v
-	cp -r $(dir $(EQUIV_NETLIST))stages $(EQUIV_DIR)/in/stages
-	$(SYNTH) ref --top $(DESIGN) -G LANES=$(EQUIV_LANES) $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) \
-	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/$(DESIGN).v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(DESIGN)'"; \
-	  echo "verilog_design2_top: '$(DESIGN)'"; \
-	  echo "liberty_files: $(call quoted,$(STD_LIBS) $(MACRO_LIBS))"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['core_clk', 'host_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {core_rst_n: 0, host_rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; \
-	} > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+	$(call equivalence_job,$(EQUIV_DIR),)
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
+	grep -h 'Verdict' $(EQUIV_DIR)/run.log
+
+# the same job on a copy whose sts_valid driver is inverted passes only when the checker reports a difference (exit 1)
+equivalence-broken: $(EQUIV_NETLIST)
+	$(call equivalence_job,$(EQUIV_DIR)/broken,--break-port sts_valid)
+	cd $(EQUIV_DIR)/broken && status=0 && { $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } \
+	  && [ $$status -eq 1 ] || { tail -n 5 run.log; echo "the check did not fail on the broken copy"; exit 1; }
+	grep -h 'Verdict' $(EQUIV_DIR)/broken/run.log
