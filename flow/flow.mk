@@ -61,11 +61,15 @@ $(LAYOUT)/3_place.odb: $(call stamp,place,$(STAMPS)/scan flow/place.tcl flow/sca
 	grep '^place:' $(LAYOUT)/3_place.log
 
 # the picture is committed, so it is written where it stays
-picture: runs/$(DESIGN)_placed.png
+picture: runs/$(DESIGN)_placed.png runs/$(DESIGN)_routed.png
 
 runs/$(DESIGN)_placed.png: $(call stamp,picture,$(STAMPS)/place flow/picture.tcl) $(LAYOUT)/3_place.odb
 	$(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT)/3_place.def PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl \
 	  > $(LAYOUT)/picture.log 2>&1 || { tail -n 30 $(LAYOUT)/picture.log; exit 1; }
+
+runs/$(DESIGN)_routed.png: $(call stamp,picture_routed,$(STAMPS)/final flow/picture.tcl) $(LAYOUT)/6_final.odb
+	$(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT)/6_final.def PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl \
+	  > $(LAYOUT)/picture_routed.log 2>&1 || { tail -n 30 $(LAYOUT)/picture_routed.log; exit 1; }
 
 # a DEF can be given on the command line, to see the check fail on a wrong one
 CHECK_DEF ?= $(LAYOUT)/3_place.def
