@@ -6,7 +6,9 @@ routed database of "New outline and setup repair at placement" (commit
 924fa21, RTL of the freeze): the synthesized netlist, its final DEF and the
 GDS merged by KLayout. It ran in both modes (``func`` and ``shift``) at the
 SS, TT and FF corners, with parasitics extracted by the command itself. The
-run took over 70 minutes on the shared machine.
+run took 95 minutes on the shared machine and ended with SIGNOFF FAIL. The
+routing, clocks, goals, record, faults and levels results were read from its
+``report.json`` after the run had ended.
 
 Results at the time of this record:
 
@@ -34,8 +36,12 @@ Results at the time of this record:
      - fail: 3 of 4 items
    * - frozen, rebuilt, antenna
      - not applicable
-   * - routing, clocks, goals, record, faults, levels
-     - not finished when this record was written; their results are not known
+   * - routing, clocks, goals
+     - pass (routing and clocks ended after 95 and 78 minutes)
+   * - record
+     - error, since ``runs/signoff.csv`` did not exist
+   * - faults, levels
+     - not applicable (no ``[[fault]]`` entry, one level)
 
 Lines from the report::
 
