@@ -39,7 +39,7 @@ into ``build/layout``. The tools that run each step are named in ``tools/``.
      - ``3_place.odb``
      - all of the above
 
-Every stage runs with ``THREADS`` threads (six on the shared machine) and
+Every stage runs with ``THREADS`` threads (eight by default) and
 prints its results on lines that begin with the stage's name, which make
 repeats at the end of the stage. The checks ``make check-rules``,
 ``make clock-report`` and ``make slvt-share`` are described at the end.
@@ -301,9 +301,11 @@ than 35 % of them are SLVT.
 Results
 -------
 
-The figures below come from the placed database of the 107,003-instance
-netlist, on the shared machine with six threads. Times and peak memory are
-those of each make target.
+The figures below come from the layout of the frozen RTL with the rebuilt
+scan enable tree, the port buffers and the extended M7 straps, built from a
+clean folder with eight threads on the shared machine ("Layout for the second
+sign-off run" in ``runs/``). Times are those between the stages' logs, and
+peak memory is the largest that a stage's commands reported.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -312,34 +314,36 @@ those of each make target.
      - Wall time
      - Peak memory
      - Result
+   * - ``place``
+     - 21 s
+     - 1.3 GB
+     - 702 input and 72 output buffers at the ports
    * - ``cts``
-     - 133 s
+     - 90 s
      - 2.9 GB
-     - 973 tree buffers, 161 trunk nets, 831 leaf nets
+     - 2,344 scan enable buffers, 123 trunk nets, 642 leaf nets, 2,628 hold
+       buffers (37 before memory inputs)
    * - ``route``
-     - 141 s
-     - 4.2 GB
-     - no overflow, 0 violations, no trunk tapered
+     - 124 s
+     - 4.4 GB
+     - no overflow, 555 setup and 2,223 hold cells on the global routes, two
+       tapered trunks routed again, 0 violations
    * - ``eco``
-     - 52 s
-     - 3.4 GB
-     - 59 hold buffers, 0 violations
+     - 29 s
+     - 3.6 GB
+     - no slew or load to repair, 138 hold buffers, 0 violations
    * - ``final``
-     - 17 s
+     - 15 s
      - 2.7 GB
-     - 61 % utilization with tree and repairs
+     - 61 % utilization with tree and repairs, 143,541 logic cells
    * - ``gds``
      - 27 s
-     - 1.3 GB
-     - 207 cells, the four memory cells empty
+     -
+     - 199 cells, the four memory cells empty
    * - ``check-rules``
-     - 191 s
+     - 196 s
      - 2.9 GB
      - 7 passed
-   * - ``clock-report`` on the routed DEF
-     - 49 s
-     - 1.8 GB
-     - 3 passed
 
 .. list-table:: Worst slack and total negative slack (ps)
    :header-rows: 1
@@ -348,24 +352,23 @@ those of each make target.
      - Setup at SS
      - Hold at FF
    * - After the tree, before repair
-     - -169.4 (-104,704)
-     - -34.6 (-13,198)
+     - -100.4 (-2,937)
+     - -27.1 (-5,958)
    * - After repair behind the tree
-     - -29.7 (-75)
-     - 5.0 (0)
-   * - On the global routes, after repair
-     - -72.3 (-3,833)
-     - 6.5 (0)
-   * - Routed and extracted
-     - -33.5 (-697)
-     - 3.2 (0)
-   * - After the ECO, extracted
-     - -29.0 (-535)
+     - 19.1 (0)
      - 5.1 (0)
-
-Setup misses at SS by 29 ps on the paths from the bank scheduler into the
-bank macros and from the tracker's slot counters into its walk, which the
-RTL shortens. Hold is met at both corners.
+   * - On the global routes, before repair
+     - -75.5 (-4,872)
+     - -7.4 (-40)
+   * - On the global routes, after repair
+     - 23.9 (0)
+     - 7.4 (0)
+   * - Routed and extracted
+     - 28.1 (0)
+     - 6.4 (0)
+   * - After the ECO, extracted
+     - 28.1 (0)
+     - 8.4 (0)
 
 .. list-table:: Clock trees at SS, routed and extracted
    :header-rows: 1
@@ -376,20 +379,16 @@ RTL shortens. Hold is met at both corners.
      - Insertion max
      - Skew
    * - ``core_clk``
-     - 19,586 registers, 28 memory pins
-     - 241.1 ps
-     - 253.0 ps
-     - 48.4 ps
+     - 24,622 registers, 28 memory pins
+     - 262.8 ps
+     - 273.3 ps
+     - 50.8 ps
    * - ``host_clk``
      - 614 registers, 9 register file write clocks
-     - 131.4 ps
-     - 134.6 ps
-     - 44.5 ps
+     - 133.1 ps
+     - 141.2 ps
+     - 49.7 ps
 
-Hold repair added 2,422 buffers behind the tree, 1,320 on the global routes
-and 59 in the ECO. The final database holds 3,841 hold buffers, and 60 of
-them drive a memory input. The memories' clock pins see the clock 205 to
-249 ps after the pin, within the range of the registers, so their inputs
-needed few buffers. Of the chains of hold buffers, 1,336 end at a scan input,
-1,639 at a register's data input and 813 in logic, and 699 buffers take their
-input straight from a port. SLVT cells are 16.6 % of the 134,683 logic cells.
+SLVT cells are 4.5 % of the 143,541 logic cells. The limits report of the
+final stage, taken with ``scan_en`` free, lists no slew, load or fanout
+violation at SS.
