@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Setup slack is
+Each run that decided something has a record in this folder.
+``signoff.csv`` holds the main figures of the second whole sign-off run,
+written by ``signoff run --record``, against which the sign-off check
+``record`` holds later runs. Setup slack is
 at the SS corner, hold at the FF corner once the clock tree is built (before
 it, with ideal clocks, hold is not judged). Overflow is that of global
 routing, DRC the router's own count of violations.
@@ -81,6 +84,15 @@ routing, DRC the router's own count of violations.
      - 0
      - 0
      - 142,502 cells, 33,515 um2, 61 %
+   * - frozen RTL, scan enable tree rebuilt, port buffers, M7 to the edge
+       ("Layout for the second sign-off run", "Second whole sign-off run")
+     - GDS, whole sign-off
+     - +28.1 (sign-off +30.9)
+     - 0
+     - +8.4 (sign-off +4.5)
+     - 0
+     - 0 (sign-off deck 0)
+     - 143,541 cells, 33,523 um2, 61 %
 
 In the routed database of the earlier run (the row before the last): insertion delay at SS 271.8 ps mean and 304.2 ps
 max on ``core_clk`` (skew 74.7 ps), 130.9 ps mean and 135.0 ps max on
