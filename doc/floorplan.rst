@@ -357,9 +357,12 @@ one strip a chain. A chain walks its strip north on the west half and back
 south on the east half, so that both its ends lie near its pins on the south
 edge. The two stages of each ``pi_sync`` bit stay next to each other, first
 stage then second, so no chain ends on a first stage and a first stage feeds
-only its own second stage. ``scan_en`` drives its 20,210 loads through a tree
-of ``BUFx4`` cells built over clusters of nearby loads, at most 24 loads a
-leaf buffer and 8 above that, which gives four levels.
+only its own second stage. ``scan_en`` drives its 25,239 loads (the scan
+flops and the clock gates' test enables) through a tree built over clusters
+of nearby loads: ``BUFx4`` leaves of at most 16 loads, then ``BUFx6f`` and
+``BUFx12f`` levels of at most eight, five levels in all, with the root buffer
+beside the pin. The clock tree stage builds the tree again once the placement
+has been spread, as the layout flow describes.
 
 Placement
 ---------
