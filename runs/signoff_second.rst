@@ -105,3 +105,28 @@ constraints derate by 10 %, so the memory paths are estimates. Power and IR
 drop take each memory at the 1.5 mW of the limits. The own checks on the same
 layout (floorplan and scan 28 of 28, rules 7 of 7, clock report 3 of 3, SLVT
 4.5 %, scan shift 8 of 8 chains, equivalence of the final netlist) passed.
+
+Run without the stale rows
+--------------------------
+
+With the three rows removed (commit 4f7bd9e), the same layout was signed off
+again with ``signoff run signoff/braeburn_pi.toml -D build=build/integ3 -j 4``,
+without ``--record``, so that the check ``record`` held its figures to those
+of the run above. It took 93 minutes::
+
+    PASS  electrical   13 of 13 items passed, 2851 s
+    PASS  slack        42 of 42 items passed, 2870 s
+    PASS  drc          3 of 3 items passed, 3628 s
+    PASS  mutants      2 of 2 items passed, 4320 s
+    PASS  routing      6 of 6 items passed, 5578 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS braeburn_pi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the run above. The project's own checks passed on
+the same layout: floorplan and scan (28 items), rules (7), clock report (3),
+SLVT share, router violations, placed and final slack, scan shift of the
+final netlist, the four-state reset check and the equivalence proof of the
+final netlist. The two rows of the project's own that ``signoff/pending``
+keeps, the verdict bound under bank contention and the instance count, are
+not judged by the command.
