@@ -303,8 +303,8 @@ Results
 
 The figures below come from the layout of the frozen RTL with the rebuilt
 scan enable tree, the port buffers and the extended M7 straps, built from a
-clean folder with eight threads on the shared machine ("Layout for the second
-sign-off run" in ``runs/``). Times are those between the stages' logs, and
+clean folder with eight threads on the shared machine, the layout of the
+record "Second whole sign-off run". Times are those between the stages' logs, and
 peak memory is the largest that a stage's commands reported.
 
 .. list-table:: Stages

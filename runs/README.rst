@@ -85,8 +85,8 @@ routing, DRC the router's own count of violations.
      - 0
      - 142,502 cells, 33,515 um2, 61 %
    * - frozen RTL, scan enable tree rebuilt, port buffers, M7 to the edge
-       ("Layout for the second sign-off run", "Second whole sign-off run";
-       SIGNOFF PASS in its run without the stale rows)
+       ("Second whole sign-off run"; SIGNOFF PASS in its run without the
+       stale rows)
      - GDS, whole sign-off
      - +28.1 (sign-off +30.9)
      - 0

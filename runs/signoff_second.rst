@@ -15,7 +15,7 @@ changes to the layout scripts followed, with the RTL of the freeze unchanged:
   edge of its last M8 strap left the end cut of the V7 array 4 nm inside the
   M7 end.
 
-The layout ("Layout for the second sign-off run" in the run table) was built
+The layout (the last row of the run table) was built
 from a clean folder with eight threads and signed off with
 ``signoff run signoff/braeburn_pi.toml -D build=build/integ3 -j 4 --record``
 on commit 02bfac8. It ran in both modes at the SS, TT and FF corners with
