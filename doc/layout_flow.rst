@@ -222,7 +222,9 @@ view takes delays from the wrong one. The views are written from the
 functional constraints without the ports' driving cells, so that the
 integrating level does not count its own drivers twice. The memories keep
 their typical view at every corner, so the memory paths in the SS and FF views
-are estimates.
+are estimates. The view writer leaves out the path exceptions that end on the
+synchronizers' first stages and warns that the views may then be too tight
+there.
 
 Checks
 ------
