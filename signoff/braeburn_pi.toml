@@ -76,11 +76,7 @@ what = "unread_input"
 names = ["cmd_packet[116]", "cmd_packet[117]", "cmd_packet[118]", "cmd_packet[119]", "cmd_packet[120]", "cmd_packet[121]", "cmd_packet[122]", "cmd_packet[123]", "cmd_packet[124]", "cmd_packet[125]", "cmd_packet[126]", "cmd_packet[127]"]
 reason = "bits 127 to 116 of a command packet are reserved and ignored, as the interface states"
 
-# outline fixed at RTL freeze, from the frozen netlist's cell area at 56 % and a 1.6:1 rectangle
-[[goal]]
-figure = "die_area_um2"
-max = 57000.7
-
+# outline fixed at RTL freeze, a 1.6:1 rectangle of the locked area
 [[goal]]
 figure = "die_width_um"
 min = 302.02
