@@ -54,8 +54,12 @@ check-route: $(LAYOUT)/6_final.odb
 	@for log in $(LAYOUT)/5_route.log $(LAYOUT)/5_eco.log; do 	  [ -f $$log ] || continue; 	  count=$$(sed -n 's/^[a-z]*: \([0-9][0-9]*\) \(routing \)\{0,1\}violations.*/\1/p' $$log | tail -n 1); 	  [ -n "$$count" ] || { echo "FAIL  no violation count in $$log"; exit 1; }; 	  if [ "$$count" -gt 0 ] && ! grep -q '^route_violations[[:space:]]' signoff/pending; then 	    echo "FAIL  $$count router violations in $$log, not listed in signoff/pending"; exit 1; 	  fi; 	  echo "pass  $$log: $$count router violations"; 	done
 
 # the whole level from a clean checkout to GDS, then sign-off and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: gds
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full > $(BUILD)/signoff_full.log 2>&1
+	start=$$(date +%s); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(BUILD)/signoff_full.log 2>&1 || true; \
+	echo "sign-off run took $$(( ($$(date +%s) - start) / 60 )) minutes" | tee $(BUILD)/signoff_time.txt
 	tail -n 40 $(BUILD)/signoff_full.log
 	$(MAKE) check-slack check-route check-rules check-floorplan slvt-share
 	$(MAKE) clock-report CLOCK_DEF=$(LAYOUT)/6_final.def
