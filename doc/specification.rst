@@ -883,10 +883,175 @@ registers.
 Size
 ----
 
+The frozen RTL (commit d9d851c) synthesizes with ``LANES`` = 1 to 113,215
+cells and the 28 memories. Of the cells, 25,236 are registers and 10 are clock
+gates, and together they take 16,523.1 um2 by their Liberty views, against
+12,125.5 um2 for the memories. The table divides that synthesized netlist by
+unit, as ``scripts/size_by_unit.py`` counts it. Registers, clock gates and
+memories keep their hierarchical names through synthesis, but most logic cells
+get generated names, so each logic cell is counted with the nearest register,
+memory or output port that it feeds. Logic that serves two units is counted
+once, with one of them.
+
+.. list-table:: Synthesized cells by unit, commit d9d851c
+   :header-rows: 1
+
+   * - Unit
+     - Part
+     - Cells
+     - Share
+     - Registers
+     - Cell area (um2)
+   * - completion tracker
+     - all
+     - 51,080
+     - 45.1 %
+     - 12,758
+     - 7,512.9
+   * -
+     - per-command counters
+     - 46,093
+     - 40.7 %
+     - 11,616
+     - 6,815.8
+   * -
+     - command port, ring, walks, context and status
+     - 4,987
+     - 4.4 %
+     - 1,142
+     - 697.1
+   * - accumulator
+     - all
+     - 23,308
+     - 20.6 %
+     - 4,762
+     - 3,290.2
+   * -
+     - PI unpacker
+     - 9,067
+     - 8.0 %
+     - 1,716
+     - 1,222.0
+   * -
+     - lane queue
+     - 6,124
+     - 5.4 %
+     - 1,697
+     - 901.5
+   * -
+     - four banks
+     - 3,906
+     - 3.5 %
+     - 368
+     - 498.1
+   * -
+     - bank scheduler, verdict and the rest
+     - 4,211
+     - 3.7 %
+     - 981
+     - 668.6
+   * - tag map
+     - all
+     - 20,690
+     - 18.3 %
+     - 4,043
+     - 2,779.2
+   * -
+     - per-tag bits
+     - 17,652
+     - 15.6 %
+     - 3,074
+     - 2,261.8
+   * -
+     - tag port, head decision and the rest
+     - 3,038
+     - 2.7 %
+     - 969
+     - 517.4
+   * - CRC lanes
+     -
+     - 15,701
+     - 13.9 %
+     - 2,703
+     - 2,551.1
+   * - ingress
+     -
+     - 2,351
+     - 2.1 %
+     - 964
+     - 381.7
+   * - reset synchronizers and output ports
+     -
+     - 85
+     - 0.1 %
+     - 6
+     - 7.9
+   * - total
+     -
+     - 113,215
+     - 100 %
+     - 25,236
+     - 16,523.1
+
+The per-command counters are the largest share. Each of the 256 command slots
+keeps the state listed under Completion tracker, its sector and tag counts as
+high and low parts with their pending carry and borrow, the registered events
+that reach it, and its registered completion and due bits. That comes to about
+45 registers and 135 logic cells a slot. The counts are held in registers
+because several slots can change in one cycle and every slot is tested for
+completion in every cycle. The per-tag bits of the tag map are three registers
+for each of the 1,024 tags, with the select and update logic of every entry.
+The PI unpacker selects the PI fields by one-hot positions with a copy of the
+select for each group of fields, and checks two PI candidates in every cycle.
+The lane queue holds a head register and 15 entries of lane updates. The CRC
+lanes hold the masked granule four times and most shift results twice, because
+each data bit of a granule enters about forty XOR trees.
+
+The layout adds the clock tree, repair buffers, the scan enable tree, port
+buffers and tie cells. The table counts the placed cells of the layout of
+commit 02bfac8, which the second whole sign-off run checked, by origin as the
+same script reads it from the names that the flow gives (option ``--layout``).
+Fillers, decaps, taps and memories are left out. The flow removed or replaced
+1,619 of the synthesized cells.
+
+.. list-table:: Placed cells by origin, commit 02bfac8
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+   * - synthesis
+     - 111,596
+   * - timing repair
+     - 18,399
+   * - hold repair
+     - 5,046
+   * - slew and load repair
+     - 3,983
+   * - scan enable tree
+     - 2,341
+   * - port buffers
+     - 770
+   * - clock tree
+     - 753
+   * - tie cells
+     - 653
+   * - total
+     - 143,541
+
+The planned size is therefore about 113,000 synthesized cells and 28 memories,
+and about 144,000 placed cells, in place of the earlier estimate of about
+80,000 instances. The per-command counters alone take 46,093 cells, and the
+rest of the design takes 67,122. The limit of 160,000 cells stands.
+
+Choice of LANES
+~~~~~~~~~~~~~~~
+
 The choice of ``LANES`` rests on synthesis of the full design at the
 functional constraints, SS libraries, LVT and SLVT cells with LVT registers,
 and every register kept (run record "First synthesis and the choice of
-LANES"). Those figures predate the timing work after placement.
+LANES"). Those figures predate the timing work after placement, which added
+event registers, split counts, pipeline stages and register copies and took
+the one-lane build from 101,958 to 113,243 instances.
 
 .. list-table:: First synthesis
    :header-rows: 1
@@ -909,19 +1074,6 @@ LANES"). Those figures predate the timing work after placement.
    * - SLVT share of cells
      - 4.8 %
      - 5.7 %
-
-Registers by unit in that run are tracker 11,182, accumulator 4,416, tag map
-3,822, ingress 804, lanes 2,178 (one lane) or 3,146 (two) and the four flops of
-the reset synchronizers. The tracker's per-command state holds about half of
-them. The macros take 12,125.5 um2 by their Liberty views.
-
-The timing work added event registers, split counts, pipeline stages and
-register copies. Synthesis of the final RTL with ``LANES`` = 1 gives 113,243
-cells and 25,236 registers. Placed, it has a worst setup slack of -29.4 ps on
-``core_clk`` at SS with ideal clocks (run 13 of the run record "Placement
-timing at the slow corner"). That record notes that no clock tree, hold repair
-or routing was run on this RTL. They will add to the cells, against the
-specification's limit of 160,000.
 
 RTL freeze
 ----------
