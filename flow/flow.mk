@@ -143,25 +143,122 @@ SLVT_DEF ?= $(LAYOUT)/6_final.def
 slvt-share:
 	$(LAYOUT_ENV) CHECK_DEF=$(SLVT_DEF) $(PNR) scripts/slvt_share.tcl
 
-# hand-off views: layout, abstract, a timing view for each corner, netlist, parasitics and constraints
+# hand-off set, from the final layout as it stands: make handoff never starts a layout stage, so make gds first
 HANDOFF := $(BUILD)/handoff
+HANDOFF_BROKEN := $(BUILD)/handoff_broken
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_LAYOUT := $(addprefix $(LAYOUT)/6_final.,odb def gds v spef) $(RULES)/blocked_tracks.tcl $(RULES)/blocked_tracks.txt
+
+# the sign-off run that the release cites, its console log and the commit that built the layout
+SIGNOFF_RUN ?= $(BUILD)/signoff/full
+SIGNOFF_LOG ?= $(BUILD)/signoff_full.log
+SIGNOFF_REPORTS = $(SIGNOFF_RUN)/report.json $(SIGNOFF_LOG) $(SIGNOFF_RUN)/drc/violations.txt
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_SCRIPTS := flow/handoff.tcl scripts/write_sdc.tcl scripts/read_sdc.tcl scripts/feedthrough_lef.py \
+  scripts/manifest.py scripts/check_views.py
+
+.PHONY: handoff pin-table check-views check-views-broken check-sdc-broken
 
 handoff: $(HANDOFF)/done
 
-$(HANDOFF)/done: $(call stamp,handoff,$(STAMPS)/gds flow/handoff.tcl $(SDC_FILES)) $(LAYOUT)/6_final.gds
+$(HANDOFF)/done: $(call stamp,handoff,$(STAMPS)/gds $(HANDOFF_SCRIPTS) $(SDC_FILES) $(SIGNOFF_RUN)/report.json)
+	@for file in $(HANDOFF_LAYOUT) $(SIGNOFF_REPORTS); do \
+	  [ -f $$file ] || { echo "FAIL  no $$file"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
+
+	# layout, netlist and parasitics
+	cp $(LAYOUT)/6_final.odb $(HANDOFF)/$(DESIGN).odb
+	cp $(LAYOUT)/6_final.def $(HANDOFF)/$(DESIGN).def
 	cp $(LAYOUT)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(LAYOUT)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(LAYOUT)/6_final.spef $(HANDOFF)/$(DESIGN).spef
-	cp $(SDC_FILES) $(HANDOFF)/
-	# the timing views take their ports undriven, so that the top's own drivers are not counted twice
-	sed 's/braeburn_pi.common.sdc/braeburn_pi.model_common.sdc/' $(SDC_FUNC) > $(HANDOFF)/$(DESIGN).model.sdc
-	grep -v '^set_driving_cell' constraints/$(DESIGN).common.sdc > $(HANDOFF)/$(DESIGN).model_common.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl \
-	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || { tail -n 30 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	# the kit has one set of RC rules, so one extraction serves every corner and the files are links
+	cp $(LAYOUT)/6_final.spef $(HANDOFF)/$(DESIGN)_SS.spef
+	ln -f $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_TT.spef
+	ln -f $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef
+
+	# standalone constraints, each read back in a clean session
+	for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_ENV) MODE_SDC=constraints/$(DESIGN).$$mode.sdc SDC_OUT=$(HANDOFF)/$(DESIGN).$$mode.sdc \
+	    $(PNR) scripts/write_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 || { tail -n 30 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	  grep '^handoff:' $(HANDOFF)/sdc_$$mode.log; \
 	done
-	grep -h '^handoff:' $(HANDOFF)/handoff_*.log
+	for mode in $(HANDOFF_MODES); do \
+	  $(call read_sdc_check,$(HANDOFF)/$(DESIGN).$$mode.sdc,$(HANDOFF)/read_$$mode.log); \
+	done
+
+	# timing views from the functional constraints without the ports' driving cells
+	grep -v '^set_driving_cell' $(HANDOFF)/$(DESIGN).func.sdc > $(HANDOFF)/$(DESIGN).model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl \
+	    > $(HANDOFF)/view_$$corner.log 2>&1 || { tail -n 30 $(HANDOFF)/view_$$corner.log; exit 1; }; \
+	done
+	grep -h '^handoff:' $(HANDOFF)/view_*.log
+	python3 scripts/check_views.py --insertion $(VIEW_SLEW_PS) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) \
+	  | tee $(HANDOFF)/clock_insertion.txt
+	python3 scripts/feedthrough_lef.py $(HANDOFF)/$(DESIGN).full.lef $(RULES)/blocked_tracks.tcl \
+	  $(RULES)/blocked_tracks.txt $(HANDOFF)/$(DESIGN).lef
+	rm $(HANDOFF)/$(DESIGN).full.lef
+
+	# reports of the cited sign-off run
+	cp $(SIGNOFF_RUN)/report.json $(HANDOFF)/signoff_report.json
+	cp $(SIGNOFF_LOG) $(HANDOFF)/signoff_summary.txt
+	cp $(SIGNOFF_RUN)/drc/violations.txt $(HANDOFF)/signoff_drc_markers.txt
+	grep '^SIGNOFF ' $(HANDOFF)/signoff_summary.txt
+
+	python3 scripts/manifest.py $(HANDOFF) --commit $(LAYOUT_COMMIT) --layout-run $(LAYOUT) \
+	  --signoff-run $(SIGNOFF_RUN) --output $(HANDOFF)/manifest.tsv
+	$(call check_views,$(HANDOFF)/$(DESIGN)_SS.lib) > $(HANDOFF)/check_views.log \
+	  || { cat $(HANDOFF)/check_views.log; exit 1; }
+	tail -n 1 $(HANDOFF)/check_views.log
 	touch $@
+
+# a clean session reads one SDC: no warning or error may follow the read
+# read_sdc_check SDC, LOG
+define read_sdc_check
+$(HANDOFF_ENV) SDC_IN=$(1) $(PNR) scripts/read_sdc.tcl > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; \
+if sed -n '/^sdc: reading/,$$p' $(2) | grep -q '^\[WARNING\|^\[ERROR\|^Error'; then \
+  sed -n '/^sdc: reading/,$$p' $(2) | grep '^\[WARNING\|^\[ERROR\|^Error'; echo "FAIL  $(1) does not read cleanly"; exit 1; \
+fi; \
+grep '^sdc: .* setup' $(2)
+endef
+
+# a copy of the functional SDC with one cell pattern misspelt passes only when the clean read rejects it
+check-sdc-broken:
+	[ -f $(HANDOFF)/$(DESIGN).func.sdc ] || { echo "FAIL  no $(HANDOFF)/$(DESIGN).func.sdc"; exit 1; }
+	mkdir -p $(HANDOFF_BROKEN)
+	sed '0,/first_stage\*/s//first_stages*/' $(HANDOFF)/$(DESIGN).func.sdc > $(HANDOFF_BROKEN)/$(DESIGN).func.sdc
+	! ( $(call read_sdc_check,$(HANDOFF_BROKEN)/$(DESIGN).func.sdc,$(HANDOFF_BROKEN)/read_func.log) ) \
+	  || { echo "the clean read passed a broken SDC"; exit 1; }
+
+# the view's port arcs against sign-off's port timing at SS
+VIEW_TIMING = $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
+VIEW_PORTS := cpl_data cmd_valid tag_valid vrd_valid sts_valid
+VIEW_SLEW_PS := 16
+VIEW_TOLERANCE_PS := 25
+check_views = python3 scripts/check_views.py $(1) $(VIEW_TIMING) $(HANDOFF)/$(DESIGN).func.sdc \
+  --ports $(VIEW_PORTS) --slew $(VIEW_SLEW_PS) --tolerance $(VIEW_TOLERANCE_PS)
+
+check-views:
+	$(call check_views,$(HANDOFF)/$(DESIGN)_SS.lib)
+
+# a copy of the SS view whose cmd_valid setup is 60 ps larger passes only when the check rejects it
+check-views-broken:
+	[ -f $(HANDOFF)/$(DESIGN)_SS.lib ] || { echo "FAIL  no $(HANDOFF)/$(DESIGN)_SS.lib"; exit 1; }
+	mkdir -p $(HANDOFF_BROKEN)
+	python3 scripts/check_views.py --damage cmd_valid setup_rising 60 $(HANDOFF)/$(DESIGN)_SS.lib \
+	  $(HANDOFF_BROKEN)/$(DESIGN)_SS.lib
+	! $(call check_views,$(HANDOFF_BROKEN)/$(DESIGN)_SS.lib) > $(HANDOFF_BROKEN)/check_views.txt \
+	  || { echo "the check passed a damaged view"; exit 1; }
+	grep 'FAIL\|arcs within' $(HANDOFF_BROKEN)/check_views.txt
+
+# pin table of the integration notes, committed with this generator
+PIN_TABLE_SOURCE ?= $(LAYOUT), commit $(LAYOUT_COMMIT)
+
+pin-table:
+	[ -f $(LAYOUT)/6_final.def ] || { echo "FAIL  no $(LAYOUT)/6_final.def"; exit 1; }
+	python3 scripts/pin_table.py $(LAYOUT)/6_final.def doc/pin_table.rst --source "$(PIN_TABLE_SOURCE)"

@@ -21,12 +21,13 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $handoff/$design.model.sdc
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+read_spef $handoff/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 puts "handoff: timing view $corner written"
 
+# the obstructions of M6 and M7 are opened afterwards for the feedthrough tracks
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+  write_abstract_lef -bloat_occupied_layers $handoff/$design.full.lef
   puts "handoff: abstract written"
 }
