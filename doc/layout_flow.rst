@@ -213,18 +213,43 @@ given.
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip integration takes into
-``build/handoff``: the GDS, the final netlist, the extracted SPEF, the
-constraints of both modes, an abstract LEF and a Liberty timing view for each
-of the SS, TT and FF corners. Each timing view is written in a session that
-has read only its own corner's libraries, since with several corners loaded a
-view takes delays from the wrong one. The views are written from the
-functional constraints without the ports' driving cells, so that the
-integrating level does not count its own drivers twice. The memories keep
-their typical view at every corner, so the memory paths in the SS and FF views
-are estimates. The view writer leaves out the path exceptions that end on the
-synchronizers' first stages and warns that the views may then be too tight
-there.
+``make handoff`` writes the set that chip integration takes into
+``build/handoff`` from the final layout as it stands. It never starts a
+layout stage, so ``make gds`` comes first. The set and its use are described
+in the Braeburn-PI integration, "Views".
+
+The constraints of each mode are written again by ``scripts/write_sdc.tcl``
+with every value expanded, because the committed ones source a helper of the
+sign-off installation. It reads the mode's SDC on the final database with
+the SS, TT and FF libraries in three scenes, so that the reference register
+that each port budget counts from is the one nearest the mean arrival at
+every corner, and records each constraint with its values and object names.
+``scripts/read_sdc.tcl`` then reads each file in a session that holds only
+the PDK's libraries, the hand-off netlist and its parasitics, and the target
+fails on any warning or error after the read.
+
+Each timing view is written in a session that has read only its own corner's
+libraries, since with several corners loaded a view takes delays from the
+wrong one. The views are written from the functional constraints without the
+ports' driving cells (``braeburn_pi.model.sdc``), so that the integrating
+level does not count its own drivers twice. Between the two SDC files the SS
+view did not change. The memories keep their typical view at every corner, so
+the memory paths in the SS and FF views are estimates. The view writer leaves
+out the path exceptions that end on the synchronizers' first stages and warns
+that the views may then be too tight there.
+
+The abstract is written with every occupied layer obstructed over the whole
+die. ``scripts/feedthrough_lef.py`` then opens the blocked tracks of M6 and
+M7 (737 and 1,180 of them) in those obstructions, with room for a
+minimum-width wire at minimum spacing on each, because the chip routes its
+feedthroughs there. Written without this step, the abstract closed every
+track.
+
+``scripts/check_views.py`` compares the SS view's port arcs with the port
+timing of the sign-off run named by ``SIGNOFF_RUN``, within 25 ps, and
+``make check-views-broken`` and ``make check-sdc-broken`` show that the two
+checks fail on a damaged view and a damaged SDC. ``make pin-table`` writes
+the pin table of the integration notes from the final DEF.
 
 Checks
 ------
