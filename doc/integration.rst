@@ -2,7 +2,7 @@ Braeburn-PI integration
 =======================
 
 Braeburn-PI (``braeburn_pi``) is one flat hard block in ASAP7. Its die is
-302.022 x 188.730 um and holds about 143,500 placed cells and 28 memory
+302.022 x 188.730 um and holds 143,541 placed cells and 28 memory
 macros. ``core_clk`` runs at 1.35 GHz (740.7 ps) and ``host_clk`` at
 500 MHz (2.000 ns), and the two are asynchronous. Signals route on M2 to M7
 inside the block, M8 and M9 carry its power grid, and M9 holds its supply
@@ -31,9 +31,9 @@ abstract LEF holds the exact shape of every pin.
 Clocks
 ------
 
-``core_clk`` enters on the south edge and ``host_clk`` on the north edge
-(see the pin table). Each drives its own tree of buffers, which starts at the
-pin. The timing views carry the insertion delay of each tree as the minimum
+``core_clk`` enters on M5 at x = 150.060 um on the south edge, and
+``host_clk`` on M5 at x = 118.476 um on the north edge. Each drives its own
+tree of buffers, which starts at the pin. The timing views carry the insertion delay of each tree as the minimum
 and maximum clock tree path of its clock pin. The port budgets count from
 the mean arrival at the registers, so a neighbouring block balances its own
 registers to that mean.
@@ -62,10 +62,9 @@ registers to that mean.
      - 66.4
      - 77.3
 
-The view's values include the 5 % on-chip derates and the memories' clock
-pins. The sign-off run measured the arrival at each register, midway between
-its early and late arrival, with the port's ``BUFx2_ASAP7_75t_L`` driver
-counted and the memories left out:
+The sign-off run measured the arrival at each register, midway between its
+early and late arrival, with the port's ``BUFx2_ASAP7_75t_L`` driver counted
+and the memories left out. Its mean is the reference of the port budgets.
 
 .. list-table:: Clock arrival at the registers, sign-off run
    :header-rows: 1
