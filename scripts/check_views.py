@@ -114,6 +114,7 @@ def liberty_arcs(path):
             pins.extend(group.find('pin'))
     arcs = {}
     for pin in pins:
+        arcs[(pin.names[0], 'capacitance')] = float(pin.attributes.get('capacitance', 0.0))
         for timing in pin.find('timing'):
             kind = timing.attributes.get('timing_type', 'combinational')
             if kind == 'rising_edge':
@@ -187,9 +188,10 @@ def insertion(arguments):
     print(f'{"view":<22} {"clock":<9} {"min ps":>8} {"max ps":>8}  (rising edge, {slew:g} ps at the clock pin)')
     for path in paths:
         arcs = liberty_arcs(path)
-        for (pin, kind), (related, tables) in sorted(arcs.items()):
+        for (pin, kind), arc in sorted(arcs.items()):
             if kind != 'min_clock_tree_path':
                 continue
+            related, tables = arc
             earliest = tables[0].value({'input_net_transition': slew})
             latest = arcs[(pin, 'max_clock_tree_path')][1][0].value({'input_net_transition': slew})
             print(f'{Path(path).name:<22} {pin:<9} {earliest:8.1f} {latest:8.1f}')
@@ -257,9 +259,11 @@ def main():
                     failures += 1
                     continue
                 related, tables = arcs[(bit, kind)]
+
+                # the output tables count the port's own wire, which the view gives as the pin's capacitance
                 point = {'related_pin_transition': options.slew, 'constrained_pin_transition': options.slew,
                          'input_net_transition': options.slew,
-                         'total_output_net_capacitance': loads.get(bit, 0.0)}
+                         'total_output_net_capacitance': loads.get(bit, 0.0) + arcs[(bit, 'capacitance')]}
                 values = [table.value(point) for table in tables]
                 view = min(values) if kind == 'clock_to_output_min' else max(values)
                 difference = view - expected
