@@ -160,7 +160,7 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_SCRIPTS := flow/handoff.tcl scripts/write_sdc.tcl scripts/read_sdc.tcl scripts/feedthrough_lef.py \
   scripts/manifest.py scripts/check_views.py
 
-.PHONY: handoff pin-table check-views check-views-broken check-sdc-broken
+.PHONY: handoff pin-table check-views check-views-broken check-sdc-broken port-paths
 
 handoff: $(HANDOFF)/done
 
@@ -237,7 +237,8 @@ check-sdc-broken:
 
 # the view's port arcs against sign-off's port timing at SS
 VIEW_TIMING = $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
-VIEW_PORTS := cpl_data cmd_valid tag_valid vrd_valid sts_valid
+VIEW_PORTS := cpl_data cmd_valid tag_valid cmd_ready cpl_ready tag_ready vrd_valid vrd_slot vrd_command vrd_pass \
+  vrd_flags sts_valid sts_command sts_status scan_out
 VIEW_SLEW_PS := 16
 VIEW_TOLERANCE_PS := 25
 check_views = python3 scripts/check_views.py $(1) $(VIEW_TIMING) $(HANDOFF)/$(DESIGN).func.sdc \
@@ -245,6 +246,12 @@ check_views = python3 scripts/check_views.py $(1) $(VIEW_TIMING) $(HANDOFF)/$(DE
 
 check-views:
 	$(call check_views,$(HANDOFF)/$(DESIGN)_SS.lib)
+
+# the compared ports' worst paths in a flat session of the hand-off netlist, parasitics and constraints, with drivers
+port-paths:
+	$(HANDOFF_ENV) SDC_IN=$(HANDOFF)/$(DESIGN).func.sdc REPORT_PORTS="cmd_valid tag_valid cpl_data[308] vrd_valid[1] sts_valid" \
+	  $(PNR) scripts/read_sdc.tcl > $(BUILD)/handoff_port_paths.rpt 2>&1 || { tail -n 30 $(BUILD)/handoff_port_paths.rpt; exit 1; }
+	grep -c "^Startpoint" $(BUILD)/handoff_port_paths.rpt
 
 # a copy of the SS view whose cmd_valid setup is 60 ps larger passes only when the check rejects it
 check-views-broken:

@@ -24,3 +24,14 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 check_setup -verbose
 puts [format "sdc: %s at SS setup %.1f ps, hold %.1f ps" [file tail $sdc] [worst_slack -max] [worst_slack -min]]
+
+# full paths of named ports, for comparing the views with a flat session
+if {[info exists ::env(REPORT_PORTS)]} {
+  foreach port $::env(REPORT_PORTS) {
+    set object [get_ports $port]
+    set side [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+      report_checks $side $object -path_delay $delay -format full_clock_expanded -digits 1
+    }
+  }
+}
