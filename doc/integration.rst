@@ -62,6 +62,9 @@ registers to that mean.
      - 66.4
      - 77.3
 
+These values are nominal, without the on-chip derates (see `Views against
+sign-off`_), so the chip derates them like its own clock cells.
+
 The sign-off run measured the arrival at each register, midway between its
 early and late arrival, with the port's ``BUFx2_ASAP7_75t_L`` driver counted
 and the memories left out. Its mean is the reference of the port budgets.
@@ -469,11 +472,14 @@ into the arc that the view should hold, using the run's period, uncertainty,
 budget and reference arrival, with the reference register's early or late
 arrival taken as the mean times the SDC's cell derate. The view's table is
 read at 16 ps slew on the clock and data pins (the slew of the
-``BUFx2_ASAP7_75t_L`` driver at a port at SS) and at the port's load. An arc
-passes within 25 ps. The check covers ``cpl_data``, ``cmd_valid``,
-``tag_valid``, ``vrd_valid`` and ``sts_valid``, 1034 arcs, and all pass.
-``make check-views-broken`` moves the ``cmd_valid`` setup arc of a copy by
-60 ps and passes only because the check then fails.
+``BUFx2_ASAP7_75t_L`` driver at a port at SS), and an output's at its load
+plus the capacitance of its own wire, which the view gives as the pin's
+capacitance. An arc passes within 25 ps. The check covers every output and
+the inputs ``cpl_data``, ``cmd_valid`` and ``tag_valid``, 1172 arcs, and all
+pass. ``make check-views-broken`` moves the ``cmd_valid`` setup arc of a copy
+by 60 ps and passes only because the check then fails. The check's first
+version read the output tables at the external load alone, which put
+``scan_out[7]`` 211 ps below sign-off.
 
 .. list-table:: Views against sign-off, SS, functional mode
    :header-rows: 1
@@ -515,52 +521,139 @@ passes within 25 ps. The check covers ``cpl_data``, ``cmd_valid``,
      - -0.9
    * - ``vrd_valid[0]``
      - clock to output, max
-     - 435.8
+     - 438.6
      - 425.4
-     - +10.4
+     - +13.2
    * - ``vrd_valid[0]``
      - clock to output, min
-     - 413.6
+     - 415.7
      - 421.0
-     - -7.4
+     - -5.3
    * - ``vrd_valid[1]``
      - clock to output, max
-     - 388.4
+     - 400.8
      - 391.6
-     - -3.3
+     - +9.1
    * - ``vrd_valid[1]``
      - clock to output, min
-     - 366.3
+     - 375.8
      - 387.7
-     - -21.4
+     - -11.9
    * - ``sts_valid``
      - clock to output, max
-     - 417.1
+     - 419.1
      - 413.4
-     - +3.7
+     - +5.6
    * - ``sts_valid``
      - clock to output, min
-     - 398.4
+     - 400.0
      - 413.2
-     - -14.8
+     - -13.1
 
-Over all 512 bits of ``cpl_data``, the setup arcs differ by -9.4 to +7.3 ps
-and the hold arcs by -17.7 to -4.7 ps. Three kinds of difference remain, and
-none was removed. The view's input setup arcs can be up to 13 ps smaller and
-its input hold arcs up to 18 ps smaller than sign-off's, so a chip timed with
-the views sees up to 13 ps more setup slack and 18 ps more hold slack on
-these inputs than sign-off does. Its minimum clock-to-output arcs are up to
-21 ps smaller, which is pessimistic at the receiving block. The view and
-sign-off use different parasitics (to ground in the view, with coupling in
-sign-off) and different reference registers, and sign-off times the ports'
-drivers, which the view leaves out. Which of these causes how much was not
-separated. The chip team should keep 20 ps of hold margin on the ``cpl_``,
-``cmd_`` and ``tag_`` inputs until the closure layout's views are compared.
+.. list-table:: Spread of the differences over the compared arcs
+   :header-rows: 1
 
-Other ports were not compared, because the sign-off run lists a slack for an
-input only where that input starts the worst path of a register. On the scan
-outputs, read from the same run, the view and sign-off differ by up to 211 ps
-(``scan_out[7]``), which was not explained.
+   * - Arc
+     - Arcs
+     - Least (ps)
+     - Median (ps)
+     - Largest (ps)
+   * - input setup
+     - 514
+     - -13.0
+     - +3.6
+     - +7.3
+   * - input hold
+     - 514
+     - -17.7
+     - -15.0
+     - -0.9
+   * - clock to output, max
+     - 72
+     - -16.5
+     - +9.0
+     - +20.2
+   * - clock to output, min
+     - 72
+     - -24.2 (``vrd_slot[6]``)
+     - -12.7
+     - -0.1
+
+The differences were traced in a flat session of the hand-off netlist,
+parasitics and functional SDC with the ports' drivers (``make port-paths``,
+which writes ``handoff_port_paths.rpt`` in the build folder). Three causes
+were seen:
+
+- Sign-off drives each input, clocks included, with ``BUFx2_ASAP7_75t_L``,
+  which the views leave out. At SS the clock ports' drivers add 5.8 to
+  7.9 ps on ``core_clk`` and 9.2 to 11.4 ps on ``host_clk``, and the data
+  ports' drivers 1.6 ps (``cpl_data[308]``) to 11.5 ps (``cmd_valid``). A
+  later clock makes a hold arc larger and a setup arc smaller, so at
+  ``cpl_data[308]`` about 10 ps of the 17.7 ps hold difference is the
+  drivers'.
+- Sign-off gives clock reconvergence credit between its reference register
+  and the port's register, which the check does not model. It was 9.7 ps on
+  the ``vrd_valid[1]`` and ``sts_valid`` paths with the file's reference
+  register.
+- The view's clock-to-output and clock tree path arcs are nominal, while its
+  setup and hold arcs hold the block's derates. With the drivers taken out,
+  the flat session's output paths divided by the derate match the view within
+  0.6 ps, and its input setup and hold paths match it within 4.4 ps without
+  dividing.
+
+.. list-table:: View against the flat session without drivers, SS
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - View (ps)
+     - Flat (ps)
+   * - ``cmd_valid``
+     - setup
+     - 105.7
+     - 108.2
+   * - ``cmd_valid``
+     - hold
+     - 134.1
+     - 132.5
+   * - ``tag_valid``
+     - setup
+     - 92.4
+     - 92.7
+   * - ``tag_valid``
+     - hold
+     - 139.6
+     - 140.0
+   * - ``cpl_data[308]``
+     - setup
+     - -9.7
+     - -13.1
+   * - ``cpl_data[308]``
+     - hold
+     - 58.8
+     - 63.2
+   * - ``vrd_valid[1]``
+     - clock to output, max, nominal
+     - 400.8
+     - 401.4
+   * - ``vrd_valid[1]``
+     - clock to output, min, nominal
+     - 375.8
+     - 376.4
+   * - ``sts_valid``
+     - clock to output, max, nominal
+     - 419.1
+     - 419.6
+   * - ``sts_valid``
+     - clock to output, min, nominal
+     - 400.0
+     - 400.5
+
+The chip must therefore derate the block's clock tree path and
+clock-to-output arcs like its own cell delays (5 % early and late), and
+must not derate the block's setup and hold arcs again. The share of each
+cause in every arc was not separated, and the flat session was made on the
+hand-off's own parasitics, not on sign-off's.
 
 Open items
 ----------
