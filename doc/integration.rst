@@ -33,10 +33,10 @@ Clocks
 
 ``core_clk`` enters on M5 at x = 150.060 um on the south edge, and
 ``host_clk`` on M5 at x = 118.476 um on the north edge. Each drives its own
-tree of buffers, which starts at the pin. The timing views carry the insertion delay of each tree as the minimum
-and maximum clock tree path of its clock pin. The port budgets count from
-the mean arrival at the registers, so a neighbouring block balances its own
-registers to that mean.
+tree of buffers, which starts at the pin. The timing views carry the
+insertion delay of each tree as the minimum and maximum clock tree path of
+its clock pin. The port budgets count from the mean arrival at the
+registers, so a neighbouring block balances its own registers to that mean.
 
 .. list-table:: Insertion delay in the timing views, rising edge, 16 ps slew at the clock pin
    :header-rows: 1
@@ -231,8 +231,8 @@ verdicts in every core cycle (lanes 0 and 1 of ``vrd_``), and the completion
 queue logic one status a cycle on ``sts_``. A sector's verdict leaves at most
 16 core cycles after the completion FIFO read of the beat that completes the
 sector, provided no other sector's data is being written into the same bank
-(slot mod 4). Under such bank contention the bound does not hold, and a
-verdict has been shown to leave after 17 cycles. Statuses leave in
+(slot mod 4). Under such bank contention the bound does not hold, and the
+specification derives a case in which a verdict leaves after 17 cycles. Statuses leave in
 submission order, at least 12 core cycles after the command's last verdict.
 The Braeburn-PI specification derives the bound under "Latency".
 
@@ -349,8 +349,9 @@ block and the chip, because their drops add. The sign-off run found a static
 drop of 2.65 % (18.6 mV) on ``VDD`` and 2.47 % (17.3 mV) on ``VSS`` inside the
 block, with ideal supplies on the M9 pins. That leaves 0.35 % (2.4 mV) on
 ``VDD`` and 0.53 % (3.7 mV) on ``VSS`` to the chip's grid up to the block's
-pins. The memories' power is the 1.5 mW each that the sign-off configuration
-states, since their Liberty has none, so the block's drop is an estimate.
+pins. The memories' power in that analysis is only what their Liberty and the
+sign-off configuration (1.5 mW each) state, so the block's drop is an
+estimate.
 
 Routing over the block
 ----------------------
@@ -367,7 +368,9 @@ rest of M1 to M9 is obstructed over the whole die.
 The block must be placed so that these tracks fall on the chip's own M6 and
 M7 tracks, that is, with its origin on the chip's 0.064 um track grid in the
 phase that puts a chip track at 0.144 um. The manufacturability check of the
-routed DEF (``make check-rules``) finds no block shape on these tracks.
+routed DEF (``make check-rules``) finds no wire, via or pin of the block on
+these tracks. It checks the track's own width, not the margin of the open
+slot beside it.
 
 Views
 -----
@@ -667,6 +670,7 @@ The project's own list ``signoff/pending`` holds two items at this layout:
      - State
    * - Verdict bound of 16 cycles
      - met without bank contention, in every testbench run and random seeds
-       3 to 40, and not bounded under contention (17 cycles shown)
+       3 to 40, and not bounded under contention (a case of 17 cycles
+       derived)
    * - Instances against the estimate of 80,000
      - 113,215 cells after synthesis and 143,541 placed
