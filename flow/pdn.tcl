@@ -34,8 +34,9 @@ foreach layer {M6 M7} extend {{} -extend_to_boundary} {
     -spacing [expr {5 * $strap_gap($layer) - $strap_width($layer)}] -pitch [expr {10 * $strap_gap($layer)}] \
     -offset $strap_offset($layer) {*}$extend
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 2
+# the top straps reach the die's edge, so that the chip's grid can join them from either layer
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 2 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # the via arrays come too close on V6 and on V8 at the default pitch
@@ -77,3 +78,24 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn: $added V5 vias added between M5 and M6 straps"
+
+# the grid builder makes pins on M9 alone, so every M8 strap becomes a pin of its net here
+set m8 [[ord::get_db_tech] findLayer M8]
+set pins 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m8 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $bpin setPlacementStatus FIRM
+      incr pins
+    }
+  }
+}
+if {$pins == 0} {
+  error "no M8 straps to make pins of"
+}
+puts "pdn: $pins M8 supply pins"
