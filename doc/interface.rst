@@ -421,12 +421,10 @@ core cycle. ``cpl_ready`` stays high while ``cpl_valid`` is high in every host
 cycle with data and metadata beats in the mix of the workload, which is
 32 GB/s at the port, and through a burst of 128 metadata beats of eight PIs.
 
-Without bank contention the verdict of a sector leaves at most 16 core cycles
-after the beat that completes the sector leaves the completion FIFO. A PI
-whose sector slot shares a bank (slot mod 4) with a sector whose data beats are
-being written waits until those beats have passed, and its verdict can then
-leave later. The Braeburn-PI specification derives both cases under
-"Latency".
+The verdict of a sector leaves at most 16 core cycles after the beat that
+completes the sector leaves the completion FIFO, whatever the order of the
+beats and whichever banks (slot mod 4) they share. The Braeburn-PI
+specification derives the bound under "Latency".
 
 Where requests meet
 -------------------

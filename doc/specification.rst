@@ -38,7 +38,7 @@ Units
      - core
      - ``tag_`` port, tag map (four 256x34), per-tag in-flight, end-read and
        discard bits, head decision, slot arithmetic, beat register, context
-       read for metadata beats, lane credits
+       read for metadata beats, lane quiet counter
    * - CRC lanes
      - ``pi_crc_lanes``
      - core
@@ -99,10 +99,13 @@ predecoded halves, into a register that applies the allocation, tag ends and
 end reads of each cycle. An entry that stays in its stage keeps the registered
 state, so the 1024-entry select only ever reads an entry that moves up. Every
 other beat is dropped, which takes one cycle and changes nothing but the
-per-tag bits. A directed data beat is taken into the beat register whenever the
-register frees. A directed metadata beat is taken only into an empty beat
-register while ``pi_ready`` is 1, so that it never waits in the beat register
-after its FIFO read.
+per-tag bits. Every directed beat is taken only into an empty beat register,
+so it never waits there after its FIFO read, which starts the verdict bound.
+With one lane the lane then takes the beat at once, because it took none in
+the cycle before. A directed metadata beat is also held until ``pi_ready`` is
+1 and the lanes are quiet, which means that no beat was handed to them in the
+last nine cycles (see Latency). A beat held at the head costs nothing against
+the bound, so these rules only move the FIFO read.
 
 .. list-table:: Per-tag bits
    :header-rows: 1
@@ -177,8 +180,10 @@ data returns two cycles later, when the beat is in the PI unpacker, and is in
 the unpacker's register a cycle after that, which is the first cycle in which
 the beat's PIs can issue.
 
-The tag map starts with 16 lane credits, spends one for each data beat it hands
-to the lanes and gets one back a cycle after each lane queue entry issues.
+The lane quiet counter is loaded with 9 when a data beat is handed to the
+lanes and counts down to zero. The lanes are quiet while it is zero. The
+value is the number of cycles from the lanes' acceptance of a beat to the
+first offer of its update, less one, so with ``LANES`` = 2 it is 8.
 
 During a host reset the ingress stops reading the FIFO and passes every tag
 from 0 to 1023 through the prefetch stages instead, each as an error beat that
@@ -230,7 +235,10 @@ The control bits and the sideband of a beat are captured at acceptance. The
 wide data registers have no reset and are loaded through clock gates whose test
 enable is ``scan_en``. ``out_valid`` and ``out_side`` are reset. The low ten
 bits of the sideband (the sector slot) leave a second time on ``out_key``, a
-copy for the bank scheduler's decisions.
+copy for the bank scheduler's decisions. A cycle earlier the lanes announce
+the same update on ``early_valid`` with its slot, byte count and error bit
+(``early_key``, ``early_count``, ``early_error``), all registered, so that the
+scheduler can grant it a cycle before its CRC is ready.
 
 The wide registers are replicated to limit fan-out. Each data bit of a granule
 enters about forty XOR trees, so the masked granule is held four times, one
@@ -238,7 +246,7 @@ copy for the 16-bit rows and one for each third of the 64-bit rows. Every
 shift stage but the last keeps its result twice, the second copy feeding the
 64-bit rows from 24 up, so no register bit drives more than about twenty
 trees. ``in_ready`` has a register of its own, because it travels to the tag
-map's lane credits.
+map.
 
 The raw CRC is linear, so a granule split between two reads adds up from its
 two zero-padded parts. The sector guard is then
@@ -255,11 +263,12 @@ Accumulator
 
 Updates come from three sources:
 
-- the lane queue, a head register and 15 entries, in which an update that
-  meets an empty queue goes straight to the scheduler;
+- the lanes, whose update is offered first from ``early_valid`` (fresh) and,
+  if it is not granted then, from the lanes' output and the lane hold
+  register (aged);
 - the PI unpacker, which holds two metadata beats with their contexts and
-  offers the next one or two PIs of the older beat (``pi_ready`` is 1 when at
-  most one beat will be held);
+  offers the next one or two PIs of the older beat (``pi_ready`` is 1 when
+  the unpacker will hold no beat, or one beat with at most six PIs left);
 - the tracker's walk steps, a mark (awaiting, owner) or an error step, held
   in the walk buffer.
 
@@ -282,17 +291,21 @@ initial tag, or those plus one when the low ten bits of the PI's tag are below
 the initial tag's. The check needs no adder after the field select, and it
 holds for commands of up to 1024 sectors.
 
-The bank scheduler grants in fixed priority, without ageing: the lane update,
-then the first PI, then the second PI, then the walk step. Two PIs issue
-together only from one beat and only in a cycle without a lane update. Each
-bank takes a read every other cycle. An update for a bank that is in its write
+The bank scheduler grants in this order: an aged lane update, the first PI,
+the second PI, a fresh lane update, the walk step. A fresh lane update is
+granted only in a cycle in which no PI issues. Two PIs issue together only
+from one beat and only in a cycle without a lane update. A walk step issues
+only in a cycle without a PI candidate. Each bank takes a read every other
+cycle. An update for a bank that is in its write
 cycle is merged into that write when it is a lane or PI update of the same
 slot as a lane or PI write, and otherwise waits a cycle. Walk steps never
 merge. The merge compare is made at the decision against the registered slots
 of the banks that read in that cycle, and the merge is registered for each
 bank. Every candidate is registered in every cycle, granted or not, so the
 grants load only select bits, and the issue records are picked from those
-registers in the next cycle, in which the banks read. The scheduler also adds
+registers in the next cycle, in which the banks read. A lane update granted
+fresh has no candidate register yet, so its record is taken from the lanes'
+output in that next cycle. The scheduler also adds
 the byte counts of a bank's write and of a lane update merged into it, so the
 bank's count and completion compare start from a register.
 
@@ -302,6 +315,12 @@ not reach it. With a step arriving and a step issuing in every cycle the
 buffer holds one or two and ``walk_ready`` stays high. The last step of a walk
 carries ``walk_last``, and in the cycle after it issues the accumulator
 returns ``walk_taken`` with ``walk_taken_error`` and ``walk_taken_command``.
+
+The lane hold register keeps a lane update that was granted neither fresh nor
+in the cycle its CRC left the lanes. Such an update is granted in the next
+cycle (see Latency), and the next update is offered two cycles after the one
+before it at the earliest, so one register is enough and nothing is stored
+behind it.
 
 .. list-table:: Bank pipeline, cycles after the scheduler's decision (S)
    :header-rows: 1
@@ -552,9 +571,13 @@ later. The ingress also takes ``host_clk`` and ``host_reset``.
      - beat register, with ``beat_count`` (7 bits), ``beat_slot``,
        ``beat_window``, and ``beat_pi_position`` (3 bits) and
        ``beat_pi_count`` (4 bits) for a metadata beat
-   * - ``lanes_ready``, ``pi_ready``, ``lane_credit_return``
+   * - ``lanes_ready``, ``pi_ready``
      - lanes and accumulator, tag map
      - flow control of the beat register
+   * - ``lane_early_valid``, ``lane_early_key``, ``lane_early_count``,
+       ``lane_early_error``
+     - lanes, accumulator
+     - the next lane update, a cycle before ``lane_valid``
    * - ``lane_valid``, ``lane_crc``, ``lane_side``, ``lane_key``
      - lanes, accumulator
      - lane update, with no stall. ``lane_key`` is the lanes' ``out_key``
@@ -592,117 +615,139 @@ later. The ingress also takes ``host_clk`` and ``host_reset``.
 Latency
 -------
 
-The specification's limit is 16 core cycles from the FIFO read of a sector's
-last beat (the cycle in which the head is taken) to its verdict on ``vrd_``,
-without bank contention.
+The limit is 16 core cycles from the FIFO read of a sector's last beat (the
+cycle F in which the head is taken) to its verdict on ``vrd_``, for every
+arrival order the interface allows. The bound rests on three rules: a beat is
+read from the FIFO only when it can move on at once, an update that has
+waited goes before one that has not, and a metadata beat is read only when
+the lanes and the unpacker leave room for its PIs. A beat still in the FIFO
+costs nothing against the limit.
 
 .. list-table:: Cycles from the FIFO read, without waits
    :header-rows: 1
 
    * - Step
-     - Data last, LANES = 1
-     - Data last, LANES = 2
+     - Data last, ``LANES`` = 1
      - PI last
    * - head into the beat register
      - 1
      - 1
-     - 1
-   * - CRC lanes
-     - 10
+   * - CRC lanes, acceptance to the fresh offer
      - 9
      -
    * - unpacker entry, context in its register
      -
-     -
      - 2
-   * - later pairs of PIs, one pair a cycle
-     -
-     -
-     - 0 to 3
    * - bank pipeline, decision to verdict
      - 4
      - 4
-     - 4
    * - verdict
-     - 15
      - 14
-     - 7 to 10
+     - 7
 
-A merge takes a cycle off. These waits add to the table:
+A merge takes a cycle off. With ``LANES`` = 2 the lanes take one cycle less.
 
-- with one lane, a data beat read in the cycle the lane takes the beat before
-  it waits a cycle in the beat register (every beat does so while the FIFO is
-  backed up);
-- a lane or PI update waits a cycle for a bank that is writing another slot;
-- a PI waits while a lane update issues, the second of a pair always and the
-  first when both use one bank;
-- a metadata beat taken while the unpacker still holds another waits for all
-  of that beat's PIs, four pairs at most when nothing else issues.
+Data last
+~~~~~~~~~
 
-With a lane update in every cycle (two lanes) and no bank shared with it, the
-eighth PI of a beat leaves 14 cycles after the FIFO read. With one lane and
-without bank contention the waits above add up to 16 cycles at most. A data beat
-reaches 16 when it waits in the beat register. The last PI of a full metadata
-beat reaches 16 when the beat is read two cycles behind another while lane
-updates issue in every other cycle, because each beat's eight PIs then take
-six cycles.
+A data beat is read only into an empty beat register, and the lane then takes
+it in the next cycle (F + 1). Its update is offered fresh at E = F + 10 and
+waits at most two cycles:
 
-Bank contention can break the limit, and nothing in the design bounds it. A PI
-for a bank into which another sector's data is streaming waits until that
-stream leaves the bank, because the lane update takes the bank in every
-decision in which it is free. A data-last verdict that meets both the beat
-register's wait and a bank's write leaves after 17 cycles. With two lanes the
-limit can be broken without a shared bank as well, because lane updates in
-every cycle hold the PIs to one a cycle, and the last PI of a full metadata
-beat read straight behind another then leaves more than 16 cycles after its
-FIFO read.
+#. At E it is granted unless a PI issues or its bank reads in that cycle.
+#. From E + 1 it is aged and goes before every PI. It waits at E + 1 only for
+   a bank whose read was granted at E.
+#. A bank that reads at E + 1 takes no new read in that cycle, only a merge,
+   so at E + 2 the bank is free and the update is granted.
 
-``pi_verdict_monitor`` asserts the limit for every verdict without a transfer
-error. The assertion held in every run made on this RTL in Verilator, which
-were the twelve runs of the testbench and ``+test=random`` with seeds 3 to 40
-and 577 at ``LANES`` = 1, and the twelve runs and seed 577 with ``LANES`` = 2
-set in a copy of the top level. The worst latencies in them, read from a copy
-of the testbench that also reports them by the kind of the last beat (not
-kept), are given below.
+The next lane update is offered at E + 2 at the earliest. If the update before
+it is still granted at E + 2, the next one enters at E + 3 from the lanes'
+output into an empty hold register and is aged from then, so the same steps
+apply from its own offer. The data-last verdict therefore leaves at F + 16 at
+the latest, or F + 15 when the update merges.
 
-.. list-table:: Worst verdict latency seen, core cycles
+PI last
+~~~~~~~
+
+When a metadata beat B is read at F, these hold:
+
+- the beat register was empty;
+- the unpacker held at most one older beat A, with at most six PIs left, and
+  A's PIs could issue from F + 1 at the latest, because A was read at F - 2
+  or earlier;
+- the lanes were quiet, so every lane update of a beat read before F was
+  offered by F - 1. One of them can still wait, and it is granted by F + 1;
+- the next beat is read at F + 2 at the earliest, so no other lane update is
+  offered before F + 12, and one offered then is fresh and yields to B's PIs.
+
+The worst case stacks the waits as follows:
+
+.. list-table:: Worst PI-last case, decisions from F
    :header-rows: 1
 
-   * - Runs
-     - After a data beat
-     - After a PI
-   * - twelve runs, ``LANES`` = 1
-     - 16
-     - 15
-   * - random, seeds 3 to 40 and 577, ``LANES`` = 1
-     - 16
-     - 16 (seed 29)
-   * - twelve runs and random seed 577, ``LANES`` = 2
-     - 15
-     - 16 (workload)
+   * - Cycle
+     - Decision
+   * - F + 1
+     - the waiting lane update, aged, takes the bank of A's first PI
+   * - F + 2
+     - that bank reads, A's first PI waits
+   * - F + 3 to F + 5
+     - A's six PIs, in pairs
+   * - F + 6
+     - B's first PI waits for a bank that A's last pair read
+   * - F + 7 to F + 10
+     - B's eight PIs, in pairs
 
-These runs do not show that the limit holds under contention, and the cases
-above show that it does not hold in general.
+B's verdict leaves at F + 14. A beat's PIs never wait for each other's banks,
+because a bank comes round again only after four PIs, two cycles later. A walk
+step issues only while no PI is offered, so it can delay a beat's first PI by
+one cycle and only when the beat before has already finished, which is
+shorter than the case above. A beat of 16-byte PI carries at most four PIs.
+
+.. list-table:: Worst case by kind of last beat, ``LANES`` = 1
+   :header-rows: 1
+
+   * - Last beat
+     - Without waits
+     - Waits
+     - Worst verdict
+   * - data
+     - 14
+     - 2 (lane update)
+     - 16
+   * - PI
+     - 7
+     - 7 (older beat, lane update, banks)
+     - 14
+
+``pi_verdict_monitor`` asserts the limit for every verdict without a transfer
+error. The testbench runs measure it, and the cases above are derived here and
+not shown by a run.
 
 Throughput and FIFO depth
 -------------------------
 
 The port delivers a 64-byte beat every 2.0 ns, which is 32 GB/s or 0.370 beats
 a core cycle. One lane takes a data beat every two core cycles, 0.5 beats a
-cycle or 43.2 GB/s. A metadata beat is read only into an empty beat register,
-which costs the register two cycles, and the unpacker issues its eight 8-byte
-PIs in four cycles. The workload run
-(``+test=workload``) with ``LANES`` = 1 prints ``FIGURE ingress_gbps 32.00``,
-with ``cpl_ready`` high in all 12,337 cycles of its line-rate window.
+cycle or 43.2 GB/s, which is also the rate of a beat register that is loaded
+only when empty. A metadata beat holds the beat register for two cycles, and
+the unpacker issues its eight 8-byte PIs in four cycles. The next full
+metadata beat is read once the older one is down to six PIs, which keeps
+back-to-back full beats at one every four cycles.
+
+A metadata beat that follows data beats waits at the head until the lanes are
+quiet, up to nine cycles after the last data beat reached the lanes. At line
+rate the FIFO gains about 9 x 0.370 = 3.3 entries at each such change and
+loses them again at 0.5 - 0.370 = 0.13 beats a cycle while data beats follow.
 
 The 1024 sector slots bound the metadata in flight to 1024 PIs, 128 full beats
 of 8-byte PI. Back to back at line rate these leave the FIFO one every four
 core cycles (2.963 ns) while one arrives every 2.0 ns, so the FIFO gains
 1 - 2.0 / 2.963 = 0.325 entries a beat and peaks at 128 x 0.325 = 42 of its 64
-entries. Up to four prefetched beats and the two synchronizer stages of the
-read pointer still count as stored, which leaves about 16 entries of margin.
-Beats of 16-byte PI carry four PIs and leave every two cycles, faster than
-they arrive.
+entries, 45 with the change from data into the burst. Up to four prefetched
+beats and the two synchronizer stages of the read pointer still count as
+stored, which leaves about 13 entries of margin. Beats of 16-byte PI carry
+four PIs and leave every two cycles, faster than they arrive.
 
 Clocks, resets and modes
 ------------------------
