@@ -92,7 +92,10 @@ module braeburn_pi #(
   logic [63:0]           lane_crc;
   logic [SIDE_WIDTH-1:0] lane_side;
   logic [9:0]            lane_key;
-  logic                  lane_credit_return;
+  logic                  lane_early_valid;
+  logic [9:0]            lane_early_key;
+  logic [6:0]            lane_early_count;
+  logic                  lane_early_error;
 
   logic                  alloc_valid;
   logic [7:0]            alloc_command;
@@ -178,7 +181,9 @@ module braeburn_pi #(
     .tag_ending_done    (tag_ending_done)
   );
 
-  pi_tag_map u_tag_map (
+  pi_tag_map #(
+    .LANE_SPAN (pi_crc_pkg::lanes_latency(LANES) - 1)
+  ) u_tag_map (
     .core_clk           (core_clk),
     .core_reset         (core_reset),
     .core_rst_n         (core_rst_n),
@@ -230,7 +235,6 @@ module braeburn_pi #(
     .ctx_command        (ctx_command),
     .lanes_valid        (lanes_valid),
     .lanes_ready        (lanes_ready),
-    .lane_credit_return (lane_credit_return),
     .pi_valid           (pi_valid),
     .pi_ready           (pi_ready)
   );
@@ -259,7 +263,11 @@ module braeburn_pi #(
     .out_valid     (lane_valid),
     .out_crc       (lane_crc),
     .out_side      (lane_side),
-    .out_key       (lane_key)
+    .out_key       (lane_key),
+    .early_valid   (lane_early_valid),
+    .early_key     (lane_early_key),
+    .early_count   (lane_early_count),
+    .early_error   (lane_early_error)
   );
 
   pi_accumulator #(
@@ -271,7 +279,10 @@ module braeburn_pi #(
     .lane_crc           (lane_crc),
     .lane_side          (lane_side),
     .lane_key           (lane_key),
-    .lane_credit_return (lane_credit_return),
+    .lane_early_valid   (lane_early_valid),
+    .lane_early_key     (lane_early_key),
+    .lane_early_count   (lane_early_count),
+    .lane_early_error   (lane_early_error),
     .beat_valid         (pi_valid),
     .beat_metadata      (beat_metadata),
     .beat_data          (beat_data),

@@ -12,6 +12,10 @@ module pi_acc_scheduler
   input  logic       held_bank,
   input  logic [9:0] arriving_slot,
   input  logic       arriving_bank,
+  input  logic       early_valid,
+  input  logic [9:0] early_slot,
+  input  logic       early_bank,
+  input  logic [6:0] early_count,
   input  update_t    first,
   input  update_t    second,
   input  logic [9:0] first_slot,
@@ -20,6 +24,7 @@ module pi_acc_scheduler
   // verilator lint_on UNUSEDSIGNAL
 
   output logic       take_lane,
+  output logic       take_early,
   output logic       take_first,
   output logic       take_second,
   output logic       walk_ok,
@@ -58,6 +63,14 @@ module pi_acc_scheduler
   logic [3:0] lane_merges;
 
   logic       lane_ok;
+  logic       lane_aged;
+  logic       lane_fresh;
+  logic [9:0] lane_slot;
+  logic       lane_bank_op;
+  logic [6:0] lane_count;
+  logic       early_merge;
+  logic       early_ok;
+  logic       early_issued;
   logic       held_merge;
   logic       held_ok;
   logic       arriving_merge;
@@ -71,7 +84,6 @@ module pi_acc_scheduler
   logic       take_walk;
   logic       lane_first_bank;
   logic       lane_walk_bank;
-  logic       first_walk_bank;
   logic       lane_reads;
   logic       first_reads;
   logic       second_reads;
@@ -116,14 +128,23 @@ module pi_acc_scheduler
   endfunction
 
   // A bank that writes in the next cycle takes only a merge. The lane
-  // update is decided for both of its candidates, the queue's head and an
-  // update arriving at an empty queue, and the queue's select picks last.
+  // update is decided for each of its three candidates, the hold register,
+  // an update arriving from the lanes and one the lanes announce for the
+  // next cycle, and registered selects pick last. An announced update is
+  // fresh, the other two have waited.
   assign held_merge = merges(held_bank, held_slot, reading, reading_update, reading_slot);
   assign arriving_merge = merges(arriving_bank, arriving_slot, reading, reading_update, reading_slot);
+  assign early_merge = merges(early_bank, early_slot, reading, reading_update, reading_slot);
   assign held_ok = !held_bank || !reading[held_slot[1:0]] || held_merge;
   assign arriving_ok = !arriving_bank || !reading[arriving_slot[1:0]] || arriving_merge;
-  assign lane_merge = lane_held ? held_merge : arriving_merge;
-  assign lane_ok = lane.valid && (lane_held ? held_ok : arriving_ok);
+  assign early_ok = !early_bank || !reading[early_slot[1:0]] || early_merge;
+  assign lane_aged = lane.valid;
+  assign lane_fresh = !lane.valid && early_valid;
+  assign lane_merge = lane_held ? held_merge : (lane_aged ? arriving_merge : early_merge);
+  assign lane_ok = lane_held ? held_ok : (lane_aged ? arriving_ok : early_valid && early_ok);
+  assign lane_slot = lane_aged ? lane.slot : early_slot;
+  assign lane_bank_op = lane_aged ? lane.bank_op : early_bank;
+  assign lane_count = lane_aged ? lane.count : early_count;
   // The PI candidates' slots come from a copy of their own for these
   // decisions.
   assign first_merge = merges(first.bank_op, first_slot, reading, reading_update, reading_slot);
@@ -132,31 +153,34 @@ module pi_acc_scheduler
   assign second_ok = second.valid && (!reading[second_slot[1:0]] || second_merge);
   assign walk_bank_ok = !reading[walk.slot[1:0]];
 
-  // lanes, then PIs in pairs, then walk steps
-  assign take_lane = enable && lane_ok;
-  assign lane_first_bank = same_bank(lane.bank_op, lane.slot[1:0], first.bank_op, first_slot[1:0]);
-  assign lane_walk_bank = same_bank(lane.bank_op, lane.slot[1:0], 1'b1, walk.slot[1:0]);
-  assign first_walk_bank = same_bank(first.bank_op, first_slot[1:0], 1'b1, walk.slot[1:0]);
-  assign take_first = enable && first_ok && !(take_lane && lane_first_bank);
+  // Aged lane update, then PIs in pairs, then a fresh lane update, then
+  // walk steps. A lane update that has waited a cycle goes first, so none
+  // waits more than two. A fresh one yields to any PI that can issue, so a
+  // stream of lane updates into one bank cannot hold a PI back. Walk steps
+  // take no bank while a PI is offered.
+  assign take_lane = enable && lane_ok && (lane_aged || !first_ok);
+  assign take_early = take_lane && lane_fresh;
+  assign lane_first_bank = same_bank(lane_bank_op, lane_slot[1:0], first.bank_op, first_slot[1:0]);
+  assign lane_walk_bank = same_bank(lane_bank_op, lane_slot[1:0], 1'b1, walk.slot[1:0]);
+  assign take_first = enable && first_ok && !(lane_aged && lane_ok && lane_first_bank);
   assign take_second = take_first && second_ok && !take_lane;
-  assign walk_ok = enable && walk_bank_ok && !(take_lane && take_first) && !take_second
-                   && !(take_lane && lane_walk_bank) && !(take_first && first_walk_bank);
+  assign walk_ok = enable && walk_bank_ok && !first.valid && !(take_lane && lane_walk_bank);
   assign take_walk = walk_ok && walk.valid;
 
   // Bank state for the next cycle comes straight from the grants. The lane
   // goes to issue slot 0, the first PI to slot 0 unless the lane took it,
   // the second PI to slot 1, and a walk step to whichever slot is left.
-  assign lane_reads = take_lane && lane.bank_op && !lane_merge;
+  assign lane_reads = take_lane && lane_bank_op && !lane_merge;
   assign first_reads = take_first && first.bank_op && !first_merge;
   assign second_reads = take_second && !second_merge;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      lane_hit[b] = lane_reads && lane.slot[1:0] == b[1:0];
+      lane_hit[b] = lane_reads && lane_slot[1:0] == b[1:0];
       first_hit[b] = first_reads && first_slot[1:0] == b[1:0];
       second_hit[b] = second_reads && second_slot[1:0] == b[1:0];
       walk_hit[b] = take_walk && walk.slot[1:0] == b[1:0];
-      merge_into[0][b] = (take_lane && lane_merge && lane.slot[1:0] == b[1:0])
+      merge_into[0][b] = (take_lane && lane_merge && lane_slot[1:0] == b[1:0])
                          || (!take_lane && take_first && first_merge && first_slot[1:0] == b[1:0]);
       merge_into[1][b] = (take_lane && take_first && first_merge && first_slot[1:0] == b[1:0])
                          || (take_second && second_merge && second_slot[1:0] == b[1:0]);
@@ -189,6 +213,7 @@ module pi_acc_scheduler
   // source and whether it is a PI, because each drives its own part of the
   // bank's write.
   always_ff @(posedge core_clk) begin
+    early_issued <= take_early;
     issue_lane <= take_lane;
     issue_first[0] <= !take_lane && take_first;
     issue_first[1] <= take_lane && take_first;
@@ -206,6 +231,7 @@ module pi_acc_scheduler
       merge_pi[b] <= (merge_into[0][b] && !take_lane) || merge_into[1][b];
     end
     if (core_reset) begin
+      early_issued <= 1'b0;
       issue_lane <= 1'b0;
       issue_first <= '0;
       issue_second <= 1'b0;
@@ -218,20 +244,35 @@ module pi_acc_scheduler
     end
   end
 
-  // records of the registered candidates
+  // Records of the registered candidates. A lane update granted fresh
+  // has just reached the lanes' output, which stands in for its candidate
+  // register.
   always_comb begin
     lane_record = '0;
     lane_record.valid = 1'b1;
-    lane_record.bank_op = !lane_candidate_error;
-    lane_record.slot = lane_candidate.slot;
-    lane_record.value = lane_candidate.value;
-    lane_record.count = lane_candidate_count;
-    lane_record.size_4k = lane_candidate.size_4k;
-    lane_record.guard_64 = lane_candidate.guard_64;
-    lane_record.tag_end = lane_candidate.tag_end;
-    lane_record.error = lane_candidate_error;
-    lane_record.tag = lane_candidate.tag;
-    lane_record.command = lane_candidate.command;
+    if (early_issued) begin
+      lane_record.bank_op = !lane.error;
+      lane_record.slot = lane.slot;
+      lane_record.value = lane.value;
+      lane_record.count = lane.count;
+      lane_record.size_4k = lane.size_4k;
+      lane_record.guard_64 = lane.guard_64;
+      lane_record.tag_end = lane.tag_end;
+      lane_record.error = lane.error;
+      lane_record.tag = lane.tag;
+      lane_record.command = lane.command;
+    end else begin
+      lane_record.bank_op = !lane_candidate_error;
+      lane_record.slot = lane_candidate.slot;
+      lane_record.value = lane_candidate.value;
+      lane_record.count = lane_candidate_count;
+      lane_record.size_4k = lane_candidate.size_4k;
+      lane_record.guard_64 = lane_candidate.guard_64;
+      lane_record.tag_end = lane_candidate.tag_end;
+      lane_record.error = lane_candidate_error;
+      lane_record.tag = lane_candidate.tag;
+      lane_record.command = lane_candidate.command;
+    end
 
     first_record = '0;
     first_record.valid = 1'b1;
@@ -296,12 +337,12 @@ module pi_acc_scheduler
     for (int b = 0; b < 4; b++) begin
       reading[b] <= lane_hit[b] || first_hit[b] || second_hit[b] || walk_hit[b];
       reading_update[b] <= lane_hit[b] || first_hit[b] || second_hit[b];
-      reading_slot[b] <= ({10{lane_hit[b]}} & lane.slot) | ({10{first_hit[b]}} & first_slot)
+      reading_slot[b] <= ({10{lane_hit[b]}} & lane_slot) | ({10{first_hit[b]}} & first_slot)
                          | ({10{second_hit[b]}} & second_slot) | ({10{walk_hit[b]}} & walk.slot);
       // a copy for the banks' read addresses
-      read_slots[b] <= ({10{lane_hit[b]}} & lane.slot) | ({10{first_hit[b]}} & first_slot)
+      read_slots[b] <= ({10{lane_hit[b]}} & lane_slot) | ({10{first_hit[b]}} & first_slot)
                        | ({10{second_hit[b]}} & second_slot) | ({10{walk_hit[b]}} & walk.slot);
-      reading_count[b] <= {7{lane_hit[b]}} & lane.count;
+      reading_count[b] <= {7{lane_hit[b]}} & lane_count;
     end
     if (core_reset) begin
       reading <= '0;
@@ -313,8 +354,8 @@ module pi_acc_scheduler
   // count that the bank is writing.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      lane_sum[b] = {1'b0, reading_count[b]} + {1'b0, lane.count};
-      lane_merges[b] = take_lane && lane_merge && lane.slot[1:0] == b[1:0];
+      lane_sum[b] = {1'b0, reading_count[b]} + {1'b0, lane_count};
+      lane_merges[b] = take_lane && lane_merge && lane_slot[1:0] == b[1:0];
     end
   end
 

@@ -235,8 +235,15 @@ module pi_acc_unpack
   // unpacker's room among them.
   assign release_current = take_first
                            && (current.remaining <= 4'd1 || (take_second && current.remaining == 4'd2));
-  assign released_ready = !(waiting.valid && allocate);
-  assign kept_ready = !(waiting.valid || allocate);
+  // The next beat is let in only while the beat that would be held has at
+  // most six PIs left, so both beats' PIs issue within the verdict bound.
+  // The remaining count is compared for each outcome of the grants, which
+  // then only pick.
+  assign released_ready = waiting.valid ? !allocate && waiting.remaining <= 4'd6
+                                        : !allocate || beat_pi_count <= 4'd6;
+  assign kept_ready = !(waiting.valid || allocate)
+                      && (take_second ? current.remaining <= 4'd8
+                          : take_first ? current.remaining <= 4'd7 : current.remaining <= 4'd6);
 
   // The one-hot position is made in each branch, a shift of the current
   // one, so that no decode follows the grants.

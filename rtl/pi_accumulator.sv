@@ -12,7 +12,10 @@ module pi_accumulator
   input  logic [SIDE_WIDTH-1:0] lane_side,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [9:0]            lane_key,
-  output logic                  lane_credit_return,
+  input  logic                  lane_early_valid,
+  input  logic [9:0]            lane_early_key,
+  input  logic [6:0]            lane_early_count,
+  input  logic                  lane_early_error,
 
   input  logic                  beat_valid,
   input  logic                  beat_metadata,
@@ -92,6 +95,8 @@ module pi_accumulator
   logic [7:0]            merged_count [4];
   logic [2:0]            checks [2];
   logic                  take_lane;
+  logic                  take_early;
+  logic                  lane_taken_early;
   logic                  take_first;
   logic                  take_second;
   logic                  walk_ok;
@@ -111,18 +116,26 @@ module pi_accumulator
   logic                  scheduler_enable;
   logic [3:0]            bank_swept;
 
-  // lane queue
+  // lane hold register. An update granted as the lanes announced it does
+  // not enter.
   assign lane_entry = {lane_crc, lane_side[38:0]};
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      lane_taken_early <= 1'b0;
+    end else begin
+      lane_taken_early <= take_early;
+    end
+  end
 
   pi_acc_queue #(
     .WIDTH (LANE_WIDTH),
-    .DEPTH (16),
     .EARLY (37),
     .KEY   (10)
   ) u_lane_queue (
     .core_clk       (core_clk),
     .core_reset     (core_reset),
-    .in_valid       (lane_valid && !core_reset),
+    .in_valid       (lane_valid && !lane_taken_early && !core_reset),
     .in_data        (lane_entry),
     .out_valid      (lane_head_valid),
     .out_data       (lane_head),
@@ -130,7 +143,7 @@ module pi_accumulator
     .held_early     (lane_held_early),
     .arriving_early (lane_arriving_early),
     .held_key       (lane_held_slot),
-    .take           (take_lane)
+    .take           (take_lane && !take_early)
   );
 
   // An error beat ends its tag and touches no bank.
@@ -147,14 +160,6 @@ module pi_accumulator
     lane_update.error = lane_head[29];
     lane_update.tag = lane_head[27:18];
     lane_update.command = lane_head[17:10];
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      lane_credit_return <= 1'b0;
-    end else begin
-      lane_credit_return <= take_lane;
-    end
   end
 
   // PI unpack
@@ -249,12 +254,17 @@ module pi_accumulator
     .held_bank     (!lane_held_early[29]),
     .arriving_slot (lane_key),
     .arriving_bank (!lane_arriving_early[29]),
+    .early_valid   (lane_early_valid),
+    .early_slot    (lane_early_key),
+    .early_bank    (!lane_early_error),
+    .early_count   (lane_early_count),
     .first         (first_update),
     .second        (second_update),
     .first_slot    (first_slot),
     .second_slot   (second_slot),
     .walk          (walk_update),
     .take_lane     (take_lane),
+    .take_early    (take_early),
     .take_first    (take_first),
     .take_second   (take_second),
     .walk_ok       (walk_ok),
@@ -376,19 +386,10 @@ module pi_accumulator
     end
   end
 
-  // A lane update waits at most one cycle at the head, for a bank in its
-  // write cycle, and a verdict leaves two cycles after its write.
-  logic       lane_waited;
+  // A lane update is granted at most two cycles after the lanes announce
+  // it, and a verdict leaves two cycles after its write.
   logic [1:0] completed [2];
   logic [9:0] completed_slot [2][2];
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      lane_waited <= 1'b0;
-    end else begin
-      lane_waited <= sweep_done && lane_update.valid && !take_lane;
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 2; i++) begin
@@ -410,7 +411,8 @@ module pi_accumulator
 
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
-      lane_wait: assert (!(lane_waited && sweep_done && lane_update.valid && !take_lane));
+      lane_wait: assert (!(sweep_done && lane_held && !take_lane));
+      announced: assert (!(lane_valid && !lane_taken_early && !$past(lane_early_valid)));
       for (int i = 0; i < 2; i++) begin
         verdict_delay: assert (verdict_valid[i] == completed[i][1]
                                && (!verdict_valid[i] || verdict_slot[10*i +: 10] == completed_slot[i][1]));

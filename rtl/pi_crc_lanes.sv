@@ -23,7 +23,11 @@ module pi_crc_lanes
   output logic                  out_valid,
   output logic [63:0]           out_crc,
   output logic [SIDE_WIDTH-1:0] out_side,
-  output logic [KEY_WIDTH-1:0]  out_key
+  output logic [KEY_WIDTH-1:0]  out_key,
+  output logic                  early_valid,
+  output logic [KEY_WIDTH-1:0]  early_key,
+  output logic [6:0]            early_count,
+  output logic                  early_error
 );
 
   // Positions 1 and 2 hold the masked and the raw granule, then each shift
@@ -48,6 +52,7 @@ module pi_crc_lanes
   logic [DEPTH:1]        stage_high;
   logic [SIDE_WIDTH-1:0] side_line [LATENCY];
   logic [KEY_WIDTH-1:0]  side_key;
+  logic                  announce;
 
   // byte mask
   for (genvar index = 0; index < 64; index++) begin : g_byte
@@ -128,6 +133,7 @@ module pi_crc_lanes
         side_line[position] <= '0;
       end
       side_key <= '0;
+      early_valid <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[DEPTH-1:1], granule_load};
       if (take) begin
@@ -144,7 +150,22 @@ module pi_crc_lanes
         side_line[position] <= side_line[position-1];
       end
       side_key <= side_line[LATENCY-2][KEY_WIDTH-1:0];
+      early_valid <= announce;
     end
+  end
+
+  // The update is announced a cycle before out_valid, from registers of its
+  // own, so the scheduler can grant it before its CRC is ready.
+  if (LANES == 1) begin : g_one_announce
+    assign announce = stage_valid[DEPTH-2] && stage_high[DEPTH-2];
+  end else begin : g_two_announce
+    assign announce = stage_valid[DEPTH-2];
+  end
+
+  always_ff @(posedge core_clk) begin
+    early_key <= side_line[LATENCY-3][KEY_WIDTH-1:0];
+    early_count <= side_line[LATENCY-3][36:30];
+    early_error <= side_line[LATENCY-3][29];
   end
 
   // lanes

@@ -1,4 +1,6 @@
-module pi_tag_map (
+module pi_tag_map #(
+  parameter int LANE_SPAN = 9
+) (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         core_rst_n,
@@ -57,7 +59,6 @@ module pi_tag_map (
 
   output logic         lanes_valid,
   input  logic         lanes_ready,
-  input  logic         lane_credit_return,
   output logic         pi_valid,
   input  logic         pi_ready
 );
@@ -127,11 +128,9 @@ module pi_tag_map (
   logic [3:0]  end_pi;
   logic [3:0]  pi_count;
 
-  logic [4:0]  credits;
-  logic [4:0]  credits_kept;
-  logic [4:0]  credits_spent;
-  logic        credit_spend;
-  logic        credit_held;
+  logic [3:0]  quiet_count;
+  logic        lanes_quiet;
+  logic        handed;
   logic        beat_leaves;
   logic        beat_open;
   logic        head_open;
@@ -377,15 +376,16 @@ module pi_tag_map (
   assign pi_count = !head_error && end_pi > first_pi ? end_pi - first_pi : 4'd0;
 
   // beat register
-  assign lanes_valid = beat_valid & ~beat_metadata & credit_held;
+  assign lanes_valid = beat_valid & ~beat_metadata;
   assign pi_valid = beat_valid & beat_metadata;
-  assign beat_leaves = beat_metadata ? pi_ready : lanes_ready & credit_held;
+  assign beat_leaves = beat_metadata ? pi_ready : lanes_ready;
   assign beat_open = ~beat_valid | beat_leaves;
 
-  // A metadata beat leaves the FIFO only into an empty beat register while
-  // the PI unpacker has room, so it never waits behind the unpacker after
-  // its FIFO read, which starts the 16-cycle verdict bound.
-  assign head_open = head_metadata ? ~beat_valid & pi_ready : beat_open;
+  // A beat leaves the FIFO only into an empty beat register, so it never
+  // waits there after its FIFO read, which starts the 16-cycle verdict
+  // bound. A metadata beat also waits for room in the PI unpacker and for
+  // quiet lanes, so that no lane update can take its PIs' banks.
+  assign head_open = ~beat_valid & (~head_metadata | pi_ready & lanes_quiet);
   assign head_take = head_valid & (~head_directed | head_open);
   assign beat_load = head_take & head_directed;
 
@@ -399,7 +399,8 @@ module pi_tag_map (
 
   // A metadata beat with PIs reads its command's context as it loads, so
   // the context arrives one cycle after the beat reaches the PI unpacker.
-  assign ctx_read = head_valid & head_directed & head_metadata & ~beat_valid & pi_ready & (pi_count != 4'd0);
+  assign ctx_read = head_valid & head_directed & head_metadata & ~beat_valid & pi_ready & lanes_quiet
+                    & (pi_count != 4'd0);
   assign ctx_command = head_map[7:0];
 
   always_ff @(posedge core_clk) begin
@@ -428,19 +429,22 @@ module pi_tag_map (
     end
   end
 
-  // Lane credits. Both counts are made before the lanes' ready, which comes
-  // late from the lanes, picks one.
-  assign credit_spend = lanes_valid & lanes_ready;
-  assign credits_kept = credits + {4'd0, lane_credit_return};
-  assign credits_spent = credits + {4'd0, lane_credit_return} - 5'd1;
+  // lanes quiet once every beat handed to them has had its update offered
+  assign handed = lanes_valid & lanes_ready;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      credits <= 5'd16;
-      credit_held <= 1'b1;
+      quiet_count <= '0;
+      lanes_quiet <= 1'b1;
     end else begin
-      credits <= credit_spend ? credits_spent : credits_kept;
-      credit_held <= credit_spend ? credits_spent != 5'd0 : credits_kept != 5'd0;
+      quiet_count <= handed ? 4'(LANE_SPAN) : quiet_count - {3'd0, quiet_count != 4'd0};
+      lanes_quiet <= !handed && quiet_count <= 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      beat_waits: assert (!(beat_valid && !beat_leaves));
     end
   end
 
