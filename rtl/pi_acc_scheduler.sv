@@ -64,6 +64,8 @@ module pi_acc_scheduler
 
   logic       lane_ok;
   logic       lane_aged;
+  logic       take_aged;
+  logic       aged_ok;
   logic       lane_fresh;
   logic [9:0] lane_slot;
   logic       lane_bank_op;
@@ -141,7 +143,8 @@ module pi_acc_scheduler
   assign lane_aged = lane.valid;
   assign lane_fresh = !lane.valid && early_valid;
   assign lane_merge = lane_held ? held_merge : (lane_aged ? arriving_merge : early_merge);
-  assign lane_ok = lane_held ? held_ok : (lane_aged ? arriving_ok : early_valid && early_ok);
+  assign aged_ok = lane_held ? held_ok : arriving_ok;
+  assign lane_ok = lane_aged ? aged_ok : early_valid && early_ok;
   assign lane_slot = lane_aged ? lane.slot : early_slot;
   assign lane_bank_op = lane_aged ? lane.bank_op : early_bank;
   assign lane_count = lane_aged ? lane.count : early_count;
@@ -158,12 +161,16 @@ module pi_acc_scheduler
   // waits more than two. A fresh one yields to any PI that can issue, so a
   // stream of lane updates into one bank cannot hold a PI back. Walk steps
   // take no bank while a PI is offered.
-  assign take_lane = enable && lane_ok && (lane_aged || !first_ok);
+  // A fresh lane update is taken only when the first PI is not, so only an
+  // aged one can stop the second PI, and the PI grants never wait for the
+  // fresh lane decision.
+  assign take_aged = enable && lane_aged && aged_ok;
+  assign take_lane = take_aged || (enable && lane_fresh && early_ok && !first_ok);
   assign take_early = take_lane && lane_fresh;
-  assign lane_first_bank = same_bank(lane_bank_op, lane_slot[1:0], first.bank_op, first_slot[1:0]);
+  assign lane_first_bank = same_bank(lane.bank_op, lane.slot[1:0], first.bank_op, first_slot[1:0]);
   assign lane_walk_bank = same_bank(lane_bank_op, lane_slot[1:0], 1'b1, walk.slot[1:0]);
-  assign take_first = enable && first_ok && !(lane_aged && lane_ok && lane_first_bank);
-  assign take_second = take_first && second_ok && !take_lane;
+  assign take_first = enable && first_ok && !(take_aged && lane_first_bank);
+  assign take_second = take_first && second_ok && !take_aged;
   assign walk_ok = enable && walk_bank_ok && !first.valid && !(take_lane && lane_walk_bank);
   assign take_walk = walk_ok && walk.valid;
 
