@@ -62,11 +62,6 @@ from = ["core_rst_n", "host_rst_n"]
 reason = "each reset pin is asynchronous and passes a two-stage reset synchronizer in its own domain"
 
 [[coverage.exclude]]
-module = "pi_acc_queue"
-text = ["if (!head_valid || take) begin", "if (push) begin", "if (pop) begin"]
-reason = "with LANES = 1 a lane update arrives at most every other core cycle and waits at most one cycle for its bank, so the queue never stores a second entry"
-
-[[coverage.exclude]]
 module = "pi_ingress_host"
 text = ["default: begin"]
 reason = "every host reset leaves the handshake state with a defined code and no transition leads to the two unused codes"
