@@ -47,7 +47,8 @@ Units
    * - accumulator
      - ``pi_accumulator``
      - core
-     - lane queue, PI unpacker with tag checks, walk buffer, bank scheduler,
+     - lane hold register, PI unpacker with tag checks, walk buffer, bank
+       scheduler,
        four banks of partial CRC, received guard and count/flag tables, guard
        compare, verdict registers, table sweep
    * - completion tracker
@@ -72,8 +73,8 @@ mapped, head) read the sideband file ahead of the head, look the beat's tag up
 in the tag map, and read the eight data files for the head. At the head the
 beat is either dropped or taken into the beat register with its sector slot
 and window. A data beat goes to the CRC lanes, whose update (the shifted CRC of
-the beat's valid bytes, the byte count and the tag end) enters the
-accumulator's lane queue. A metadata beat has its command context read as it
+the beat's valid bytes, the byte count and the tag end) goes to the
+accumulator's bank scheduler. A metadata beat has its command context read as it
 enters the beat register and goes to the PI unpacker, which checks its tags
 and offers up to two PIs a cycle. The bank scheduler issues up to two updates
 a cycle to different banks. A bank reads its three tables in one cycle and
@@ -721,8 +722,28 @@ shorter than the case above. A beat of 16-byte PI carries at most four PIs.
      - 14
 
 ``pi_verdict_monitor`` asserts the limit for every verdict without a transfer
-error. The testbench runs measure it, and the cases above are derived here and
-not shown by a run.
+error. The assertion held in the twelve testbench runs, in ``+test=random``
+with seeds 3 to 40 and 577, and in six seeds of a stress run that sends
+interleaved 4 KiB streams into one bank with PIs for the same bank, all in
+Verilator on commit 43e5a48. The stress run and the copy of the monitor that
+reports the worst latency by kind of last beat live in a copy of the
+testbench that is not kept. The runs reach neither worst case above.
+
+.. list-table:: Worst verdict latency seen, core cycles, commit 43e5a48
+   :header-rows: 1
+
+   * - Runs
+     - After a data beat
+     - After a PI
+   * - twelve runs
+     - 14
+     - 10
+   * - random, seeds 3 to 40 and 577
+     - 15
+     - 10
+   * - stress, six seeds
+     - 14
+     - 10
 
 Throughput and FIFO depth
 -------------------------
@@ -733,7 +754,10 @@ cycle or 43.2 GB/s, which is also the rate of a beat register that is loaded
 only when empty. A metadata beat holds the beat register for two cycles, and
 the unpacker issues its eight 8-byte PIs in four cycles. The next full
 metadata beat is read once the older one is down to six PIs, which keeps
-back-to-back full beats at one every four cycles.
+back-to-back full beats at one every four cycles. The workload run
+(``+test=workload``) with ``LANES`` = 1 prints ``FIGURE ingress_gbps 32.00`` on
+commit 43e5a48, with ``cpl_ready`` high in all 12,337 cycles of its line-rate
+window and a metadata burst of 112 beats.
 
 A metadata beat that follows data beats waits at the head until the lanes are
 quiet, up to nine cycles after the last data beat reached the lanes. At line
@@ -967,6 +991,12 @@ cells and 25,236 registers. Placed, it has a worst setup slack of -29.4 ps on
 timing at the slow corner"). That record notes that no clock tree, hold repair
 or routing was run on this RTL. They will add to the cells, against the
 specification's limit of 160,000.
+
+The scheduling for the verdict bound removes the lane queue's storage and the
+lane credits. ``make synth`` on commit 43e5a48 gives 107,914 cells and 23,674
+registers, and its estimate misses the clock by 26 ps on the path from the
+``vrd_flags`` register to its pin, against 23 ps on a ``vrd_`` pin for the
+frozen RTL synthesized with the same tools. No layout was run on this RTL.
 
 RTL freeze
 ----------
