@@ -87,6 +87,7 @@ module braeburn_pi #(
   logic                  lanes_ready;
   logic                  pi_valid;
   logic                  pi_ready;
+  logic                  pi_roomy;
 
   logic                  lane_valid;
   logic [63:0]           lane_crc;
@@ -236,7 +237,8 @@ module braeburn_pi #(
     .lanes_valid        (lanes_valid),
     .lanes_ready        (lanes_ready),
     .pi_valid           (pi_valid),
-    .pi_ready           (pi_ready)
+    .pi_ready           (pi_ready),
+    .pi_roomy           (pi_roomy)
   );
 
   // lane sideband: slot, command, tag, end, error, byte count, format
@@ -296,6 +298,7 @@ module braeburn_pi #(
     .beat_pi_position   (beat_pi_position),
     .beat_pi_count      (beat_pi_count),
     .pi_ready           (pi_ready),
+    .pi_roomy           (pi_roomy),
     .ctx_request        (ctx_read),
     .ctx_data           (ctx_data),
     .walk_valid         (walk_valid),

@@ -62,7 +62,6 @@ module pi_acc_scheduler
   logic [7:0] lane_sum [4];
   logic [3:0] lane_merges;
 
-  logic       lane_ok;
   logic       lane_aged;
   logic       take_aged;
   logic       aged_ok;
@@ -144,7 +143,6 @@ module pi_acc_scheduler
   assign lane_fresh = !lane.valid && early_valid;
   assign lane_merge = lane_held ? held_merge : (lane_aged ? arriving_merge : early_merge);
   assign aged_ok = lane_held ? held_ok : arriving_ok;
-  assign lane_ok = lane_aged ? aged_ok : early_valid && early_ok;
   assign lane_slot = lane_aged ? lane.slot : early_slot;
   assign lane_bank_op = lane_aged ? lane.bank_op : early_bank;
   assign lane_count = lane_aged ? lane.count : early_count;

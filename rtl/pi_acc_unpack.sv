@@ -16,6 +16,7 @@ module pi_acc_unpack
   input  logic [2:0]          beat_pi_position,
   input  logic [3:0]          beat_pi_count,
   output logic                pi_ready,
+  output logic                pi_roomy,
 
   input  logic                ctx_request,
   // verilator lint_off UNUSEDSIGNAL
@@ -75,6 +76,8 @@ module pi_acc_unpack
   logic         release_current;
   logic         released_ready;
   logic         kept_ready;
+  logic         released_roomy;
+  logic         kept_roomy;
   logic [2:0]   next_position;
   logic [127:0] first_fields;
   logic [127:0] second_fields;
@@ -237,13 +240,19 @@ module pi_acc_unpack
                            && (current.remaining <= 4'd1 || (take_second && current.remaining == 4'd2));
   // The next beat is let in only while the beat that would be held has at
   // most six PIs left, so both beats' PIs issue within the verdict bound.
-  // The remaining count is compared for each outcome of the grants, which
-  // then only pick.
+  // With at most four left the tag map allows more beats in the lanes. The
+  // remaining count is compared for each outcome of the grants, which then
+  // only pick.
   assign released_ready = waiting.valid ? !allocate && waiting.remaining <= 4'd6
                                         : !allocate || beat_pi_count <= 4'd6;
   assign kept_ready = !(waiting.valid || allocate)
                       && (take_second ? current.remaining <= 4'd8
                           : take_first ? current.remaining <= 4'd7 : current.remaining <= 4'd6);
+  assign released_roomy = waiting.valid ? !allocate && waiting.remaining <= 4'd4
+                                        : !allocate || beat_pi_count <= 4'd4;
+  assign kept_roomy = !(waiting.valid || allocate)
+                      && (take_second ? current.remaining <= 4'd6
+                          : take_first ? current.remaining <= 4'd5 : current.remaining <= 4'd4);
 
   // The one-hot position is made in each branch, a shift of the current
   // one, so that no decode follows the grants.
@@ -311,8 +320,10 @@ module pi_acc_unpack
     if (core_reset) begin
       tail <= 1'b0;
       pi_ready <= 1'b0;
+      pi_roomy <= 1'b0;
     end else begin
       pi_ready <= release_current || !current.valid ? released_ready : kept_ready;
+      pi_roomy <= release_current || !current.valid ? released_roomy : kept_roomy;
       if (allocate) begin
         tail <= !tail;
       end

@@ -30,6 +30,7 @@ module pi_accumulator
   input  logic [2:0]            beat_pi_position,
   input  logic [3:0]            beat_pi_count,
   output logic                  pi_ready,
+  output logic                  pi_roomy,
 
   input  logic                  ctx_request,
   input  logic [127:0]          ctx_data,
@@ -178,6 +179,7 @@ module pi_accumulator
     .beat_pi_position (beat_pi_position),
     .beat_pi_count    (beat_pi_count),
     .pi_ready         (pi_ready),
+    .pi_roomy         (pi_roomy),
     .ctx_request      (ctx_request),
     .ctx_data         (ctx_data),
     .first            (first_update),

@@ -60,7 +60,8 @@ module pi_tag_map #(
   output logic         lanes_valid,
   input  logic         lanes_ready,
   output logic         pi_valid,
-  input  logic         pi_ready
+  input  logic         pi_ready,
+  input  logic         pi_roomy
 );
 
   logic        request_valid;
@@ -128,8 +129,16 @@ module pi_tag_map #(
   logic [3:0]  end_pi;
   logic [3:0]  pi_count;
 
-  logic [3:0]  quiet_count;
-  logic        lanes_quiet;
+  logic [7:0]  handed_history;
+  logic [3:0]  lanes_busy;
+  logic        lanes_one;
+  logic        lanes_two;
+  logic        lanes_three;
+  logic        head_settled;
+  logic        head_two;
+  logic        head_four;
+  logic        head_six;
+  logic        metadata_open;
   logic        handed;
   logic        beat_leaves;
   logic        beat_open;
@@ -383,9 +392,13 @@ module pi_tag_map #(
 
   // A beat leaves the FIFO only into an empty beat register, so it never
   // waits there after its FIFO read, which starts the 16-cycle verdict
-  // bound. A metadata beat also waits for room in the PI unpacker and for
-  // quiet lanes, so that no lane update can take its PIs' banks.
-  assign head_open = ~beat_valid & (~head_metadata | pi_ready & lanes_quiet);
+  // bound. A metadata beat also waits until the PIs left in the unpacker,
+  // its own PIs and the lane updates still to come fit in the bound.
+  assign metadata_open = head_settled & pi_ready
+                         & (lanes_one
+                            | lanes_two & (head_four | head_six & pi_roomy)
+                            | lanes_three & head_two & pi_roomy);
+  assign head_open = ~beat_valid & (~head_metadata | metadata_open);
   assign head_take = head_valid & (~head_directed | head_open);
   assign beat_load = head_take & head_directed;
 
@@ -399,7 +412,7 @@ module pi_tag_map #(
 
   // A metadata beat with PIs reads its command's context as it loads, so
   // the context arrives one cycle after the beat reaches the PI unpacker.
-  assign ctx_read = head_valid & head_directed & head_metadata & ~beat_valid & pi_ready & lanes_quiet
+  assign ctx_read = head_valid & head_directed & head_metadata & ~beat_valid & metadata_open
                     & (pi_count != 4'd0);
   assign ctx_command = head_map[7:0];
 
@@ -429,17 +442,38 @@ module pi_tag_map #(
     end
   end
 
-  // lanes quiet once every beat handed to them has had its update offered
+  // Beats in the lanes whose update has not been offered yet, those handed
+  // over in the last LANE_SPAN cycles, compared ahead into registers.
   assign handed = lanes_valid & lanes_ready;
+
+  always_comb begin
+    lanes_busy = {3'd0, handed};
+    for (int i = 0; i < LANE_SPAN - 1; i++) begin
+      lanes_busy = lanes_busy + {3'd0, handed_history[i]};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      quiet_count <= '0;
-      lanes_quiet <= 1'b1;
+      handed_history <= '0;
+      lanes_one <= 1'b1;
+      lanes_two <= 1'b1;
+      lanes_three <= 1'b1;
     end else begin
-      quiet_count <= handed ? 4'(LANE_SPAN) : quiet_count - {3'd0, quiet_count != 4'd0};
-      lanes_quiet <= !handed && quiet_count <= 4'd1;
+      handed_history <= {handed_history[6:0], handed};
+      lanes_one <= lanes_busy <= 4'd1;
+      lanes_two <= lanes_busy <= 4'd2;
+      lanes_three <= lanes_busy <= 4'd3;
     end
+  end
+
+  // The head's PI count is classed a cycle after the entry reaches the
+  // head, which keeps the count's adders off the take.
+  always_ff @(posedge core_clk) begin
+    head_settled <= head_valid & ~advance;
+    head_two <= pi_count <= 4'd2;
+    head_four <= pi_count <= 4'd4;
+    head_six <= pi_count <= 4'd6;
   end
 
   always_ff @(posedge core_clk) begin
