@@ -38,7 +38,7 @@ Units
      - core
      - ``tag_`` port, tag map (four 256x34), per-tag in-flight, end-read and
        discard bits, head decision, slot arithmetic, beat register, context
-       read for metadata beats, lane quiet counter
+       read for metadata beats, count of beats in the lanes
    * - CRC lanes
      - ``pi_crc_lanes``
      - core
@@ -104,8 +104,8 @@ per-tag bits. Every directed beat is taken only into an empty beat register,
 so it never waits there after its FIFO read, which starts the verdict bound.
 With one lane the lane then takes the beat at once, because it took none in
 the cycle before. A directed metadata beat is also held until ``pi_ready`` is
-1 and the lanes are quiet, which means that no beat was handed to them in the
-last nine cycles (see Latency). A beat held at the head costs nothing against
+1 and few enough beats are in the lanes for the PIs it carries and those left
+in the unpacker (see Latency). A beat held at the head costs nothing against
 the bound, so these rules only move the FIFO read.
 
 .. list-table:: Per-tag bits
@@ -181,10 +181,14 @@ data returns two cycles later, when the beat is in the PI unpacker, and is in
 the unpacker's register a cycle after that, which is the first cycle in which
 the beat's PIs can issue.
 
-The lane quiet counter is loaded with 9 when a data beat is handed to the
-lanes and counts down to zero. The lanes are quiet while it is zero. The
-value is the number of cycles from the lanes' acceptance of a beat to the
-first offer of its update, less one, so with ``LANES`` = 2 it is 8.
+A beat is in the lanes from its hand-over until its update is first offered,
+nine cycles later with one lane and eight with two. The tag map keeps the
+hand-overs of the last cycles and registers whether at most one, two or
+three beats will be in the lanes in the next cycle. It also classes the PI
+count of the head (at most two, four or six) into registers a cycle after the
+entry reaches the head, so a metadata beat is never read in its first cycle
+at the head. The unpacker gives ``pi_roomy`` beside ``pi_ready``, which is 1
+when the beat it would hold has at most four PIs left.
 
 During a host reset the ingress stops reading the FIFO and passes every tag
 from 0 to 1023 through the prefetch stages instead, each as an error beat that
@@ -572,7 +576,7 @@ later. The ingress also takes ``host_clk`` and ``host_reset``.
      - beat register, with ``beat_count`` (7 bits), ``beat_slot``,
        ``beat_window``, and ``beat_pi_position`` (3 bits) and
        ``beat_pi_count`` (4 bits) for a metadata beat
-   * - ``lanes_ready``, ``pi_ready``
+   * - ``lanes_ready``, ``pi_ready``, ``pi_roomy``
      - lanes and accumulator, tag map
      - flow control of the beat register
    * - ``lane_early_valid``, ``lane_early_key``, ``lane_early_count``,
@@ -670,40 +674,59 @@ the latest, or F + 15 when the update merges.
 PI last
 ~~~~~~~
 
-When a metadata beat B is read at F, these hold:
+When a metadata beat B with n PIs is read at F, these hold:
 
 - the beat register was empty;
-- the unpacker held at most one older beat A, with at most six PIs left, and
-  A's PIs could issue from F + 1 at the latest, because A was read at F - 2
-  or earlier;
-- the lanes were quiet, so every lane update of a beat read before F was
-  offered by F - 1. One of them can still wait, and it is granted by F + 1;
-- the next beat is read at F + 2 at the earliest, so no other lane update is
-  offered before F + 12, and one offered then is fresh and yields to B's PIs.
+- the unpacker held at most one older beat A, with R of at most six PIs
+  left, and A's PIs could issue from F + 1 at the latest, because A was read
+  at F - 2 or earlier;
+- q beats were in the lanes, and their updates are offered from F to F + 8.
+  One more lane update, offered before F, can still wait, and it is granted
+  by F + 1;
+- the next beat is read at F + 2 at the earliest, so no further lane update
+  is offered before F + 12, and one offered then yields to B's PIs.
 
-The worst case stacks the waits as follows:
+Without lane updates, A's PIs take ceil(R / 2) cycles from F + 1, and B's take
+ceil(n / 2) cycles from F + 3 or from the cycle after A's last, whichever is
+later. A beat without PIs takes one decision. These waits add to that:
 
-.. list-table:: Worst PI-last case, decisions from F
+- each lane update costs the PIs at most two cycles, the one in which it is
+  granted aged (on the bank of the next PI, or in slot 0, which stops the
+  second PI) and the next, in which its bank reads;
+- B's first PI can wait one cycle for a bank that A's last pair, or a walk
+  step, read in the cycle before. A walk step issues only while no PI is
+  offered.
+
+A beat's PIs never wait for each other's banks, because a bank comes round
+again only after four PIs, two cycles later. B's last PI is therefore decided
+by F + max(3, 1 + ceil(R / 2)) + ceil(n / 2) + 2 q + 2, and the bound holds when
+max(3, 1 + ceil(R / 2)) + ceil(n / 2) + 2 q is at most 10. The tag map reads a
+metadata beat only when q is within this table:
+
+.. list-table:: Beats in the lanes allowed at a metadata beat's FIFO read
    :header-rows: 1
 
-   * - Cycle
-     - Decision
-   * - F + 1
-     - the waiting lane update, aged, takes the bank of A's first PI
-   * - F + 2
-     - that bank reads, A's first PI waits
-   * - F + 3 to F + 5
-     - A's six PIs, in pairs
-   * - F + 6
-     - B's first PI waits for a bank that A's last pair read
-   * - F + 7 to F + 10
-     - B's eight PIs, in pairs
+   * - PIs left in the unpacker (R)
+     - PIs in the beat (n)
+     - Beats in the lanes (q), at most
+   * - 0 to 4
+     - 0 to 2
+     - 3
+   * - 0 to 4
+     - 3 to 6
+     - 2
+   * - 0 to 4
+     - 7 or 8
+     - 1
+   * - 5 or 6
+     - 0 to 4
+     - 2
+   * - 5 or 6
+     - 5 to 8
+     - 1
 
-B's verdict leaves at F + 14. A beat's PIs never wait for each other's banks,
-because a bank comes round again only after four PIs, two cycles later. A walk
-step issues only while no PI is offered, so it can delay a beat's first PI by
-one cycle and only when the beat before has already finished, which is
-shorter than the case above. A beat of 16-byte PI carries at most four PIs.
+Every row reaches at most 10, so B's verdict leaves at F + 16 at the latest.
+A beat of 16-byte PI carries at most four PIs.
 
 .. list-table:: Worst case by kind of last beat, ``LANES`` = 1
    :header-rows: 1
@@ -718,32 +741,32 @@ shorter than the case above. A beat of 16-byte PI carries at most four PIs.
      - 16
    * - PI
      - 7
-     - 7 (older beat, lane update, banks)
-     - 14
+     - 9 (older beat, lane updates, banks)
+     - 16
 
 ``pi_verdict_monitor`` asserts the limit for every verdict without a transfer
 error. The assertion held in the twelve testbench runs, in ``+test=random``
 with seeds 3 to 40 and 577, and in six seeds of a stress run that sends
 interleaved 4 KiB streams into one bank with PIs for the same bank, all in
-Verilator on commit 43e5a48. The stress run and the copy of the monitor that
+Verilator on commit 3ff60d3. The stress run and the copy of the monitor that
 reports the worst latency by kind of last beat live in a copy of the
-testbench that is not kept. The runs reach neither worst case above.
+testbench that is not kept.
 
-.. list-table:: Worst verdict latency seen, core cycles, commit 43e5a48
+.. list-table:: Worst verdict latency seen, core cycles, commit 3ff60d3
    :header-rows: 1
 
    * - Runs
      - After a data beat
      - After a PI
    * - twelve runs
-     - 14
-     - 10
+     - 16
+     - 11
    * - random, seeds 3 to 40 and 577
-     - 15
-     - 10
+     - 16
+     - 12
    * - stress, six seeds
      - 14
-     - 10
+     - 11
 
 Throughput and FIFO depth
 -------------------------
@@ -756,21 +779,31 @@ the unpacker issues its eight 8-byte PIs in four cycles. The next full
 metadata beat is read once the older one is down to six PIs, which keeps
 back-to-back full beats at one every four cycles. The workload run
 (``+test=workload``) with ``LANES`` = 1 prints ``FIGURE ingress_gbps 32.00`` on
-commit 43e5a48, with ``cpl_ready`` high in all 12,337 cycles of its line-rate
-window and a metadata burst of 112 beats.
+commit 3ff60d3, with ``cpl_ready`` high in all 12,337 cycles of its line-rate
+window and a metadata burst of 112 beats. A run of the copy of the testbench
+that is not kept sends 120 one-sector 512-byte writes, each one data read
+and one metadata read, back to back, with PI before or after the data, and
+keeps ``cpl_ready`` high in all 1,080 cycles. Commit fc33930, which read a
+metadata beat only into empty lanes, lost 57 cycles in the same run.
 
-A metadata beat that follows data beats waits at the head until the lanes are
-quiet, up to nine cycles after the last data beat reached the lanes. At line
-rate the FIFO gains about 9 x 0.370 = 3.3 entries at each such change and
-loses them again at 0.5 - 0.370 = 0.13 beats a cycle while data beats follow.
+A metadata beat that follows data beats waits at the head until at most Q
+beats are in the lanes (Latency, table of beats in the lanes), which is
+9 - 2 Q cycles longer than the empty beat register alone would take. A run
+of k data beats and one metadata beat then takes 2 k + 11 - 2 Q cycles and
+keeps up with the port (0.370 beats a cycle) for k of at least 4 with Q = 3,
+7 with Q = 2 and 9 with Q = 1. A one-sector 512-byte write with separate PI
+brings 8 data beats to a metadata beat with one PI (Q = 3, 9 beats in 21
+cycles), and a full metadata beat of eight PIs covers at least 64 data
+beats. Shorter runs are absorbed by the FIFO, which loses the entries again
+at 0.5 - 0.370 = 0.13 beats a cycle while data beats follow.
 
 The 1024 sector slots bound the metadata in flight to 1024 PIs, 128 full beats
 of 8-byte PI. Back to back at line rate these leave the FIFO one every four
 core cycles (2.963 ns) while one arrives every 2.0 ns, so the FIFO gains
 1 - 2.0 / 2.963 = 0.325 entries a beat and peaks at 128 x 0.325 = 42 of its 64
-entries, 45 with the change from data into the burst. Up to four prefetched
-beats and the two synchronizer stages of the read pointer still count as
-stored, which leaves about 13 entries of margin. Beats of 16-byte PI carry
+entries, 45 with the change from data into the burst (7 cycles, Q = 1). Up to
+four prefetched beats and the two synchronizer stages of the read pointer
+still count as stored, which leaves about 13 entries of margin. Beats of 16-byte PI carry
 four PIs and leave every two cycles, faster than they arrive.
 
 Clocks, resets and modes
@@ -993,9 +1026,9 @@ or routing was run on this RTL. They will add to the cells, against the
 specification's limit of 160,000.
 
 The scheduling for the verdict bound removes the lane queue's storage and the
-lane credits. ``make synth`` on commit 43e5a48 gives 107,914 cells and 23,674
-registers, and its estimate misses the clock by 26 ps on the path from the
-``vrd_flags`` register to its pin, against 23 ps on a ``vrd_`` pin for the
+lane credits. ``make synth`` on commit 3ff60d3 gives 107,967 cells and 23,685
+registers, and its estimate misses the clock by 24 ps on the path from an
+``sts_command`` register to its pin, against 23 ps on a ``vrd_`` pin for the
 frozen RTL synthesized with the same tools. No layout was run on this RTL.
 
 RTL freeze
