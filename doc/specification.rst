@@ -726,7 +726,10 @@ metadata beat only when q is within this table:
      - 1
 
 Every row reaches at most 10, so B's verdict leaves at F + 16 at the latest.
-A beat of 16-byte PI carries at most four PIs.
+A beat of 16-byte PI carries at most four PIs. The derivation holds for
+``LANES`` = 1, the build. With two lanes a data beat read at F + 2 is offered
+at F + 11, which the table does not allow for, so the two-lane build has no
+derived PI-last bound.
 
 .. list-table:: Worst case by kind of last beat, ``LANES`` = 1
    :header-rows: 1
