@@ -155,13 +155,11 @@ module pi_acc_scheduler
   assign walk_bank_ok = !reading[walk.slot[1:0]];
 
   // Aged lane update, then PIs in pairs, then a fresh lane update, then
-  // walk steps. A lane update that has waited a cycle goes first, so none
-  // waits more than two. A fresh one yields to any PI that can issue, so a
-  // stream of lane updates into one bank cannot hold a PI back. Walk steps
+  // walk steps. An aged update goes first so that none waits more than two
+  // cycles, and a fresh one yields to any PI that can issue so that a lane
+  // stream into one bank cannot hold a PI back. Only an aged update can
+  // stop a PI, which keeps the fresh decision off the PI grants. Walk steps
   // take no bank while a PI is offered.
-  // A fresh lane update is taken only when the first PI is not, so only an
-  // aged one can stop the second PI, and the PI grants never wait for the
-  // fresh lane decision.
   assign take_aged = enable && lane_aged && aged_ok;
   assign take_lane = take_aged || (enable && lane_fresh && early_ok && !first_ok);
   assign take_early = take_lane && lane_fresh;
