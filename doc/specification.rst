@@ -806,8 +806,9 @@ core cycles (2.963 ns) while one arrives every 2.0 ns, so the FIFO gains
 1 - 2.0 / 2.963 = 0.325 entries a beat and peaks at 128 x 0.325 = 42 of its 64
 entries, 45 with the change from data into the burst (7 cycles, Q = 1). Up to
 four prefetched beats and the two synchronizer stages of the read pointer
-still count as stored, which leaves about 13 entries of margin. Beats of 16-byte PI carry
-four PIs and leave every two cycles, faster than they arrive.
+still count as stored, which leaves about 13 entries of margin. Beats of
+16-byte PI carry four PIs and leave two and three cycles apart in turn
+(1.85 ns on average), faster than they arrive.
 
 Clocks, resets and modes
 ------------------------
