@@ -48,9 +48,8 @@ Units
      - ``pi_accumulator``
      - core
      - lane hold register, PI unpacker with tag checks, walk buffer, bank
-       scheduler,
-       four banks of partial CRC, received guard and count/flag tables, guard
-       compare, verdict registers, table sweep
+       scheduler, four banks of partial CRC, received guard and count/flag
+       tables, guard compare, verdict registers, table sweep
    * - completion tracker
      - ``pi_tracker``
      - core
@@ -72,10 +71,10 @@ the completion FIFO. On the core side four prefetch stages (read, tagged,
 mapped, head) read the sideband file ahead of the head, look the beat's tag up
 in the tag map, and read the eight data files for the head. At the head the
 beat is either dropped or taken into the beat register with its sector slot
-and window. A data beat goes to the CRC lanes, whose update (the shifted CRC of
-the beat's valid bytes, the byte count and the tag end) goes to the
-accumulator's bank scheduler. A metadata beat has its command context read as it
-enters the beat register and goes to the PI unpacker, which checks its tags
+and window. A data beat goes to the CRC lanes, whose update (the shifted CRC
+of the beat's valid bytes, the byte count and the tag end) goes to the
+accumulator's bank scheduler. A metadata beat has its command context read as
+it enters the beat register and goes to the PI unpacker, which checks its tags
 and offers up to two PIs a cycle. The bank scheduler issues up to two updates
 a cycle to different banks. A bank reads its three tables in one cycle and
 writes them in the next. When a write completes a sector, the initial-value
@@ -301,18 +300,18 @@ the second PI, a fresh lane update, the walk step. A fresh lane update is
 granted only in a cycle in which no PI issues. Two PIs issue together only
 from one beat and only in a cycle without a lane update. A walk step issues
 only in a cycle without a PI candidate. Each bank takes a read every other
-cycle. An update for a bank that is in its write
-cycle is merged into that write when it is a lane or PI update of the same
-slot as a lane or PI write, and otherwise waits a cycle. Walk steps never
-merge. The merge compare is made at the decision against the registered slots
-of the banks that read in that cycle, and the merge is registered for each
-bank. Every candidate is registered in every cycle, granted or not, so the
-grants load only select bits, and the issue records are picked from those
-registers in the next cycle, in which the banks read. A lane update granted
-fresh has no candidate register yet, so its record is taken from the lanes'
-output in that next cycle. The scheduler also adds
-the byte counts of a bank's write and of a lane update merged into it, so the
-bank's count and completion compare start from a register.
+cycle. An update for a bank that is in its write cycle is merged into that
+write when it is a lane or PI update of the same slot as a lane or PI write,
+and otherwise waits a cycle. Walk steps never merge. The merge compare is made
+at the decision against the registered slots of the banks that read in that
+cycle, and the merge is registered for each bank. Every candidate is
+registered in every cycle, granted or not, so the grants load only select
+bits, and the issue records are picked from those registers in the next cycle,
+in which the banks read. A lane update granted fresh has no candidate register
+yet, so its record is taken from the lanes' output in that next cycle. The
+scheduler also adds the byte counts of a bank's write and of a lane update
+merged into it, so the bank's count and completion compare start from a
+register.
 
 Walk steps wait in a buffer of three entries. ``walk_ready`` is a register. It
 counts the steps that arrive but not those that issue, so the late grant does
