@@ -748,7 +748,7 @@ derived PI-last bound.
 
 ``pi_verdict_monitor`` asserts the limit for every verdict without a transfer
 error. The assertion held in the twelve testbench runs, in ``+test=random``
-with seeds 3 to 40 and 577, and in six seeds of a stress run that sends
+with seeds 3 to 120 and 577, and in 20 seeds of a stress run that sends
 interleaved 4 KiB streams into one bank with PIs for the same bank, all in
 Verilator on commit 3ff60d3. The stress run and the copy of the monitor that
 reports the worst latency by kind of last beat live in a copy of the
@@ -769,6 +769,9 @@ testbench that is not kept.
    * - stress, six seeds
      - 14
      - 11
+   * - random, seeds 41 to 120, and stress, seeds 7 to 20
+     - 16
+     - 13
 
 Throughput and FIFO depth
 -------------------------
