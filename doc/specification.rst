@@ -695,10 +695,17 @@ later. A beat without PIs takes one decision. These waits add to that:
 - B's first PI can wait one cycle for a bank that A's last pair, or a walk
   step, read in the cycle before. A walk step issues only while no PI is
   offered.
+- A walk step granted at F, before A's context is in, can hold A's first PI
+  at F + 1. The lane update offered before F costs that same cycle when it
+  is still waiting at F, and the walk step takes its place when it is not,
+  so this adds nothing.
 
 A beat's PIs never wait for each other's banks, because a bank comes round
 again only after four PIs, two cycles later. B's last PI is therefore decided
-by F + max(3, 1 + ceil(R / 2)) + ceil(n / 2) + 2 q + 2, and the bound holds when
+by F + max(3, 1 + ceil(R / 2)) + ceil(n / 2) + 2 q + 2. The last term is the
+three cycles that the lane update offered before F and the bank wait of B's
+first PI can cost, less one because B's first decision is counted among its
+ceil(n / 2) cycles. The bound holds when
 max(3, 1 + ceil(R / 2)) + ceil(n / 2) + 2 q is at most 10. The tag map reads a
 metadata beat only when q is within this table:
 
