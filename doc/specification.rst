@@ -757,11 +757,15 @@ derived PI-last bound.
 error. The assertion held in the twelve testbench runs, in ``+test=random``
 with seeds 3 to 120 and 577, and in 20 seeds of a stress run that sends
 interleaved 4 KiB streams into one bank with PIs for the same bank, all in
-Verilator on commit 3ff60d3. The stress run and the copy of the monitor that
-reports the worst latency by kind of last beat live in a copy of the
-testbench that is not kept.
+Verilator on commit 3ff60d3. On commit 8ce8b51, whose RTL differs from it in
+one comment, it also held in random seeds 1 to 60, in 60 runs that place
+every sector in bank 0 and interleave the beats of several commands, and in
+the one-sector and 4 KiB streams of Throughput and FIFO depth. The stress
+runs, the streams and the copy of the monitor that reports the worst latency
+by kind of last beat live in copies of the testbench that are not kept.
 
-.. list-table:: Worst verdict latency seen, core cycles, commit 3ff60d3
+.. list-table:: Worst verdict latency seen, core cycles, commits 3ff60d3 and
+   8ce8b51
    :header-rows: 1
 
    * - Runs
@@ -779,6 +783,15 @@ testbench that is not kept.
    * - random, seeds 41 to 120, and stress, seeds 7 to 20
      - 16
      - 13
+   * - 8ce8b51, random, seeds 1 to 60
+     - 16
+     - 12
+   * - 8ce8b51, bank 0, seeds 1 to 30, one sector and one to eight sectors
+     - 16
+     - 13
+   * - 8ce8b51, one-sector and 4 KiB streams
+     - 14
+     - 11
 
 Throughput and FIFO depth
 -------------------------
@@ -797,6 +810,31 @@ that is not kept sends 120 one-sector 512-byte writes, each one data read
 and one metadata read, back to back, with PI before or after the data, and
 keeps ``cpl_ready`` high in all 1,080 cycles. Commit fc33930, which read a
 metadata beat only into empty lanes, lost 57 cycles in the same run.
+
+.. list-table:: Streams of separate data and PI reads at line rate, copy of
+   the testbench that is not kept, commit 8ce8b51 against 591f3f1
+   :header-rows: 1
+
+   * - Stream
+     - Beats
+     - Host cycles, 591f3f1
+     - Host cycles, 8ce8b51
+   * - 200 one-sector 512-byte writes, 16-bit guard, PI last
+     - 1,800
+     - 1,936 (29.75 GB/s)
+     - 1,800 (32.00 GB/s)
+   * - the same, PI first
+     - 1,800
+     - 1,936 (29.75 GB/s)
+     - 1,800 (32.00 GB/s)
+   * - 40 one-sector 4 KiB writes, 16-bit guard, PI last
+     - 2,600
+     - 2,600
+     - 2,600
+   * - 40 one-sector 4 KiB writes, 64-bit guard, PI first
+     - 2,600
+     - 2,600
+     - 2,600
 
 A metadata beat that follows data beats waits at the head until at most Q
 beats are in the lanes (Latency, table of beats in the lanes), which is
