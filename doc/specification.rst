@@ -104,8 +104,11 @@ so it never waits there after its FIFO read, which starts the verdict bound.
 With one lane the lane then takes the beat at once, because it took none in
 the cycle before. A directed metadata beat is also held until ``pi_ready`` is
 1 and few enough beats are in the lanes for the PIs it carries and those left
-in the unpacker (see Latency). A beat held at the head costs nothing against
-the bound, so these rules only move the FIFO read.
+in the unpacker (see Latency). Its PI count is classed in a register in the
+cycle after it reaches the head, so it is read a cycle after its arrival at
+the earliest. This costs nothing behind another directed beat, which keeps the
+beat register for that cycle anyway. A beat held at the head costs nothing
+against the bound, so these rules only move the FIFO read.
 
 .. list-table:: Per-tag bits
    :header-rows: 1
