@@ -797,10 +797,12 @@ by kind of last beat live in copies of the testbench that are not kept.
      - 11
 
 These runs do not reach the derived PI-last worst case. A copy of the RTL of
-8ce8b51 without the limit on beats in the lanes saw at most 14 cycles after a
-PI in the bank-0 runs with up to eight sectors, seeds 1 to 30, and random
-seeds 1 to 20, and no run failed. The table of beats in the lanes therefore
-rests on the derivation above and is not checked by any run.
+8ce8b51 without the limit on beats in the lanes saw at most 13 cycles after a
+PI in the bank-0 runs with up to eight sectors (seeds 1 to 30) and random
+seeds 1 to 20, and 14 in a directed run that reads a beat of six PIs and a
+beat of eight PIs behind 129 to 144 data beats. No run failed. The table of
+beats in the lanes therefore rests on the derivation above and is not checked
+by any run.
 
 Throughput and FIFO depth
 -------------------------
