@@ -1,4 +1,6 @@
-module pi_tag_map (
+module pi_tag_map #(
+  parameter int LANE_SPAN = 9
+) (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         core_rst_n,
@@ -57,9 +59,9 @@ module pi_tag_map (
 
   output logic         lanes_valid,
   input  logic         lanes_ready,
-  input  logic         lane_credit_return,
   output logic         pi_valid,
-  input  logic         pi_ready
+  input  logic         pi_ready,
+  input  logic         pi_roomy
 );
 
   logic        request_valid;
@@ -127,11 +129,17 @@ module pi_tag_map (
   logic [3:0]  end_pi;
   logic [3:0]  pi_count;
 
-  logic [4:0]  credits;
-  logic [4:0]  credits_kept;
-  logic [4:0]  credits_spent;
-  logic        credit_spend;
-  logic        credit_held;
+  logic [7:0]  handed_history;
+  logic [3:0]  lanes_busy;
+  logic        lanes_one;
+  logic        lanes_two;
+  logic        lanes_three;
+  logic        head_settled;
+  logic        head_two;
+  logic        head_four;
+  logic        head_six;
+  logic        metadata_open;
+  logic        handed;
   logic        beat_leaves;
   logic        beat_open;
   logic        head_open;
@@ -377,15 +385,20 @@ module pi_tag_map (
   assign pi_count = !head_error && end_pi > first_pi ? end_pi - first_pi : 4'd0;
 
   // beat register
-  assign lanes_valid = beat_valid & ~beat_metadata & credit_held;
+  assign lanes_valid = beat_valid & ~beat_metadata;
   assign pi_valid = beat_valid & beat_metadata;
-  assign beat_leaves = beat_metadata ? pi_ready : lanes_ready & credit_held;
+  assign beat_leaves = beat_metadata ? pi_ready : lanes_ready;
   assign beat_open = ~beat_valid | beat_leaves;
 
-  // A metadata beat leaves the FIFO only into an empty beat register while
-  // the PI unpacker has room, so it never waits behind the unpacker after
-  // its FIFO read, which starts the 16-cycle verdict bound.
-  assign head_open = head_metadata ? ~beat_valid & pi_ready : beat_open;
+  // A beat leaves the FIFO only into an empty beat register, so it never
+  // waits there after its FIFO read, which starts the 16-cycle verdict
+  // bound. A metadata beat also waits until the PIs left in the unpacker,
+  // its own PIs and the lane updates still to come fit in the bound.
+  assign metadata_open = head_settled & pi_ready
+                         & (lanes_one
+                            | lanes_two & (head_four | head_six & pi_roomy)
+                            | lanes_three & head_two & pi_roomy);
+  assign head_open = ~beat_valid & (~head_metadata | metadata_open);
   assign head_take = head_valid & (~head_directed | head_open);
   assign beat_load = head_take & head_directed;
 
@@ -399,7 +412,8 @@ module pi_tag_map (
 
   // A metadata beat with PIs reads its command's context as it loads, so
   // the context arrives one cycle after the beat reaches the PI unpacker.
-  assign ctx_read = head_valid & head_directed & head_metadata & ~beat_valid & pi_ready & (pi_count != 4'd0);
+  assign ctx_read = head_valid & head_directed & head_metadata & ~beat_valid & metadata_open
+                    & (pi_count != 4'd0);
   assign ctx_command = head_map[7:0];
 
   always_ff @(posedge core_clk) begin
@@ -428,19 +442,43 @@ module pi_tag_map (
     end
   end
 
-  // Lane credits. Both counts are made before the lanes' ready, which comes
-  // late from the lanes, picks one.
-  assign credit_spend = lanes_valid & lanes_ready;
-  assign credits_kept = credits + {4'd0, lane_credit_return};
-  assign credits_spent = credits + {4'd0, lane_credit_return} - 5'd1;
+  // Beats in the lanes whose update has not been offered yet, those handed
+  // over in the last LANE_SPAN cycles, compared ahead into registers.
+  assign handed = lanes_valid & lanes_ready;
+
+  always_comb begin
+    lanes_busy = {3'd0, handed};
+    for (int i = 0; i < LANE_SPAN - 1; i++) begin
+      lanes_busy = lanes_busy + {3'd0, handed_history[i]};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      credits <= 5'd16;
-      credit_held <= 1'b1;
+      handed_history <= '0;
+      lanes_one <= 1'b1;
+      lanes_two <= 1'b1;
+      lanes_three <= 1'b1;
     end else begin
-      credits <= credit_spend ? credits_spent : credits_kept;
-      credit_held <= credit_spend ? credits_spent != 5'd0 : credits_kept != 5'd0;
+      handed_history <= {handed_history[6:0], handed};
+      lanes_one <= lanes_busy <= 4'd1;
+      lanes_two <= lanes_busy <= 4'd2;
+      lanes_three <= lanes_busy <= 4'd3;
+    end
+  end
+
+  // The head's PI count is classed a cycle after the entry reaches the
+  // head, which keeps the count's adders off the take.
+  always_ff @(posedge core_clk) begin
+    head_settled <= head_valid & ~advance;
+    head_two <= pi_count <= 4'd2;
+    head_four <= pi_count <= 4'd4;
+    head_six <= pi_count <= 4'd6;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      beat_waits: assert (!(beat_valid && !beat_leaves));
     end
   end
 
