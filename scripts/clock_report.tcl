@@ -1,5 +1,6 @@
 set limit_ps 380.0
 set clocks {core_clk host_clk}
+set units {u_accumulator u_tracker u_ingress u_tag_map u_lanes u_core_reset_sync u_host_reset_sync}
 
 set failures 0
 set checks 0
@@ -71,6 +72,7 @@ if {[info exists ::env(CLOCK_SINKS)]} {
 }
 
 set reached {}
+set latency {}
 foreach clock $clocks {
   set registers [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     expr {[get_full_name $pin] in $macro_pins ? [continue] : [get_full_name $pin]}
@@ -85,6 +87,7 @@ foreach clock $clocks {
     }
     lappend times $late
     dict set reached $pin 1
+    dict set latency $clock $pin $late
     if {[info exists table]} {
       puts $table "$clock\t$pin\tregister\t$late"
     }
@@ -97,6 +100,7 @@ foreach clock $clocks {
     if {$late eq ""} continue
     lappend times $late
     dict set reached $pin 1
+    dict set latency $clock $pin $late
     lappend macro_lines [format "info %s macro %s: %.1f ps" $clock $pin $late]
     if {[info exists table]} {
       puts $table "$clock\t$pin\tmacro\t$late"
@@ -128,4 +132,70 @@ set sinks [lsort -unique [concat [lmap pin [all_registers -edge_triggered -clock
 set unclocked [lmap pin $sinks {expr {[dict exists $reached $pin] ? [continue] : $pin}}]
 report sinks [expr {[llength $sinks] > 0 && [llength $unclocked] == 0}] \
   "[llength $unclocked] of [llength $sinks] register and macro clock pins without a clock arrival[expr {[llength $unclocked] ? ", first [lrange $unclocked 0 4]" : ""}]"
+
+# port registers, the first and last registers on the paths of the ports that carry data
+set clock_ports [get_ports [lmap clock $clocks {get_full_name [get_property [get_clocks $clock] sources]}]]
+set data_inputs [lmap port [all_inputs] {expr {$port in $clock_ports ? [continue] : $port}}]
+set port_cells {}
+foreach {direction ports} [list -from $data_inputs -to [all_outputs]] {
+  set paths [find_timing_paths $direction $ports -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set pin [get_property $path [expr {$direction eq "-from" ? "endpoint" : "startpoint"}]]
+    if {[get_property $pin is_port]} continue
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+# sink groups by clock
+proc sink_instance {pin} {
+  return [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
+
+set groups {}
+foreach clock $clocks {
+  if {![dict exists $latency $clock]} continue
+  dict for {pin late} [dict get $latency $clock] {
+    set inst [sink_instance $pin]
+    if {$pin in $macro_pins} {
+      dict lappend groups memories $clock $late
+      continue
+    }
+    dict lappend groups registers $clock $late
+    if {[dict exists $port_cells $inst]} {
+      dict lappend groups "port registers" $clock $late
+    }
+    set unit [lindex [split [string map {\\ {}} $inst] .] 0]
+    if {$unit in $units} {
+      dict lappend groups $unit $clock $late
+    } else {
+      dict lappend groups "other registers" $clock $late
+    }
+  }
+}
+
+proc group_line {name} {
+  set lines {}
+  foreach clock $::clocks {
+    set times {}
+    foreach {sink_clock late} [dict get $::groups $name] {
+      if {$sink_clock eq $clock} {
+        lappend times $late
+      }
+    }
+    if {[llength $times] == 0} continue
+    set sorted [lsort -real $times]
+    lappend lines [format "%s %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" $clock [llength $times] \
+      [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  }
+  return [join $lines "; "]
+}
+
+foreach name [concat registers memories {{port registers}} $units] {
+  report "group $name" [dict exists $groups $name] \
+    [expr {[dict exists $groups $name] ? [group_line $name] : "no sink found"}]
+}
+if {[dict exists $groups "other registers"]} {
+  puts "info group other registers: [group_line {other registers}]"
+}
 finish
