@@ -25,7 +25,76 @@ detailed_placement
 estimate_parasitics -placement
 
 # clock trees
-clock_tree_synthesis -apply_ndr none
+set block [ord::get_db_block]
+set clocks {core_clk host_clk}
+set units {u_accumulator u_tracker u_ingress u_tag_map u_lanes}
+
+proc microns_of {point} {
+  lmap value $point {format %.1f [microns $value]}
+}
+
+# entry points
+foreach clock $clocks {
+  set box [[$block findBTerm $clock] getBBox]
+  set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  puts "cts: $clock enters at ([join [microns_of $center] {, }])"
+}
+
+# memory clock pins
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+    }
+  }
+}
+foreach clock $clocks {
+  set count [llength [lmap entry $memory_pins {expr {[lindex $entry 1] eq $clock ? 1 : [continue]}}]]
+  puts "cts: $clock reaches $count memory clock pins"
+}
+
+# clock gates, and the region of each unit's registers and memories
+set clock_gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+puts "cts: [llength $clock_gates] clock gates"
+foreach clock $clocks {
+  set regions {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit ni $units} {
+      set unit other
+    }
+    set box [$inst getBBox]
+    if {![dict exists $regions $unit]} {
+      dict set regions $unit [list 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $regions $unit] registers memories left bottom right top
+    if {[[$inst getMaster] isBlock]} {
+      incr memories
+    } else {
+      incr registers
+    }
+    dict set regions $unit [list $registers $memories [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  }
+  dict for {unit region} $regions {
+    lassign $region registers memories left bottom right top
+    puts "cts: $clock $unit, $registers registers and $memories memories in\
+      ([join [microns_of [list $left $bottom]] {, }]) to ([join [microns_of [list $right $top]] {, }])"
+  }
+}
+
+# tree builder
+# the tree takes SLVT buffers only, so that every branch scales alike between corners; an LVT tree added 45 ps of
+# insertion and 700 hold buffers
+# leaf clusters of up to 64 sinks across 60 um put more scan neighbours on one leaf, which saved about 300 hold
+# buffers against clusters of 48 across 40 um
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none
+
 report_cts -out_file $results/4_cts_tree.rpt
 detailed_placement
 
