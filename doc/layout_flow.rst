@@ -79,14 +79,36 @@ later repair resizes or removes them. On the placement that the tree of the
 stitching was built for, leaves of 24 loads reached 0.397 ns at SS after the
 spreading moved their loads, against a limit of 0.32 ns.
 
-The tree builder then builds both trees from their pins, ``core_clk`` from
-the middle of the south edge and ``host_clk`` from the north edge, with the
-memories' clock pins (``clk``, ``rclk`` and the register files' ``wclk``) as
-sinks of the trees. It applies no rule of its own. A clock net that reaches a
-register, a clock gate or a macro is a leaf net. Every other net of the clock
-network, from the clock pin down to the inputs of the leaf buffers, is a trunk
-net and gets the rule ``clock_trunk`` that ``flow/make_rules.tcl`` generates
-and the floorplan creates. The routing layers are set as below for every
+The stage then finds the clocks' objects by query and prints them: where each
+clock enters, the memory clock pins on each clock, the clock gates and the
+region of each unit's registers and memories. The tree builder builds both
+trees from their pins with the settings below (derived in Braeburn-PI
+floorplan, Clocking). The memories' clock pins (``clk``, ``rclk``
+and the register files' ``wclk``) are sinks of the same trees. The builder
+applies no rule of its own. A clock net that reaches a register, a clock gate
+or a macro is a leaf net. Every other net of the clock network, from the clock
+pin down to the inputs of the leaf buffers, is a trunk net and gets the rule
+``clock_trunk`` that ``flow/make_rules.tcl`` generates and the floorplan
+creates.
+
+.. list-table:: Tree builder settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Tree cells
+     - ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``, SLVT
+       only, no inverters
+   * - Root cell
+     - ``BUFx24``, SLVT
+   * - Leaf clusters
+     - at most 64 sinks within 60 um
+   * - Longest wire between two tree cells
+     - 100 um
+   * - Non-default rule
+     - none from the builder, ``clock_trunk`` on the trunk nets afterwards
+
+The routing layers are set as below for every
 stage after placement. The global router takes the clock range of
 ``set_routing_layers`` for the clock nets above the leaf buffers only, so the
 trunk nets route on M5 and M6 and the leaf nets with the signals.
@@ -275,8 +297,16 @@ derates. Sinks are the clock pins of the edge-triggered registers and the
 memories' clock pins. For each clock it reports the mean and largest
 insertion delay, which must not exceed 380 ps, the smallest, and the skew as
 the largest minus the smallest. Item ``sinks`` fails if a register or memory
-clock pin has no arrival from either clock. ``CLOCK_SINKS`` names a table of
-every sink, which ``make clock-report`` writes to
+clock pin has no arrival from either clock. It then gives the smallest and
+largest insertion and the skew of each sink group on each clock: all
+registers, the memories' clock pins, the port registers and the registers of
+each unit. Port registers are those at which the timed paths from the data
+inputs (every input but the clock pins) end, and those from which the paths
+to the outputs start. A unit is the first part of an instance name (``u_accumulator``,
+``u_tracker``, ``u_ingress``, ``u_tag_map``, ``u_lanes``,
+``u_core_reset_sync`` and ``u_host_reset_sync``), and registers outside them
+are listed as other registers. A group without a sink fails. ``CLOCK_SINKS``
+names a table of every sink, which ``make clock-report`` writes to
 ``build/layout/clock_sinks.tsv``.
 
 ``scripts/slvt_share.tcl`` counts the logic and tie cells of the DEF by
@@ -297,6 +327,8 @@ than 35 % of them are SLVT.
    * - the driver of one leaf clock net removed
      - ``FAIL sinks: 1 of 20237 register and macro clock pins without a clock
        arrival``
+   * - every ``u_lanes`` instance renamed, in ``4_cts.def`` of commit 82e780b
+     - ``FAIL group u_lanes: no sink found``
    * - every LVT cell renamed to its SLVT twin
      - ``FAIL slvt_share: 134624 of 134624 cells are SLVT``
 
