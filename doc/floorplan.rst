@@ -395,3 +395,275 @@ bank columns. The lane queue (-205 ps into the status ring, -199 ps into the
 scheduler) and the tracker's slot counters (-222 ps, 1,022 endpoints) follow.
 The logic alone is longer than the period, so these paths need shorter logic
 in the RTL.
+
+Clocking
+--------
+
+Each clock has one tree, built from its pin after placement by the tree
+builder. ``core_clk`` enters in the middle of the south edge and ``host_clk``
+on the north edge over the middle of the FIFO row, between data files 3 and
+4. ``flow/cts.tcl`` finds the sinks by query, prints where they lie and
+builds the trees, and ``scripts/clock_report.tcl`` (``make clock-report``)
+measures them by sink group.
+
+.. list-table:: Clock entry points and sinks
+   :header-rows: 1
+
+   * - Clock
+     - Pin at (um)
+     - Sinks
+   * - ``core_clk``
+     - (150.1, 0.0)
+     - 24,622 registers and clock gates, the ``clk`` pins of the 19 RAMs and
+       the ``rclk`` pins of the nine register files
+   * - ``host_clk``
+     - (118.5, 188.7)
+     - 614 registers, the ``wclk`` pins of the nine register files
+
+.. list-table:: Register regions of ``core_clk``, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Memories
+     - Box of its registers and memories (um)
+   * - ``u_tracker``
+     - 12,758
+     - 3 (two contexts, status ring)
+     - (2.2, 2.2) to (299.7, 169.6)
+   * - ``u_accumulator``
+     - 4,762
+     - 12 (four bank columns)
+     - (74.8, 2.2) to (299.8, 179.6)
+   * - ``u_tag_map``
+     - 4,043
+     - 4
+     - (2.2, 11.3) to (247.2, 186.5)
+   * - ``u_lanes``
+     - 2,703
+     -
+     - (92.4, 7.0) to (299.7, 186.6)
+   * - ``u_ingress`` (read side)
+     - 352
+     - 9 (register file read ports)
+     - (12.7, 64.5) to (168.8, 186.5)
+
+The tracker's slot counters and the tag map's state spread over most of the
+core, so the tree has no unit of its own to aim at and is built over clusters
+of nearby sinks. The 612 ``host_clk`` registers of ``u_ingress`` and the two
+of its reset synchronizer lie along the FIFO row, between y = 156.6 um and
+the core's top edge, so the ``host_clk`` tree has only that band to reach.
+
+Tree
+~~~~
+
+The tree builder forms leaf clusters of at most 64 sinks within 60 um and
+drives each from one leaf buffer. It joins the clusters upward, with no wire
+longer than 100 um between two tree cells, to a ``BUFx24`` root beside the
+pin. Every tree cell is an SLVT buffer (``BUFx4f``, ``BUFx6f``, ``BUFx8``,
+``BUFx12f`` and ``BUFx16f``), so that all branches scale alike from SS to FF,
+and no inverter is used. Each memory clock pin is a branch of its own, a
+buffer whose net has only the memory's pin as load, because one memory clock
+pin (25 fF) loads like 50 flop clock pins (0.46 fF each). The nets above the leaf buffers carry the
+rule ``clock_trunk`` and route on M5 and M6 (Manufacturability rules).
+
+.. list-table:: Trees of the layout of commit 82e780b
+   :header-rows: 1
+
+   * - Clock
+     - Leaf buffers
+     - Levels, pin to register
+     - Builder's estimate at SS
+   * - ``core_clk``
+     - 841
+     - 7 to 9
+     - 217.1 to 274.1 ps, 34,748 um of wire
+   * - ``host_clk``
+     - 38
+     - 3 to 5
+     - 93.3 to 139.4 ps, 889 um of wire
+
+The two trees have 126 trunk nets and 879 leaf nets.
+
+Insertion delay and skew targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 380 ps of insertion delay at SS on both clocks. The farthest
+``core_clk`` sinks are at the tag map in the north-west corner, 148 um west
+and 187 um north of the pin, which is 335 um of wire. With tree cells at
+most 100 um apart that path holds at least four trunk cells before the
+cluster levels, and the builder makes 7 to 9 levels in all at about 30 ps
+each. The target is 300 ps at SS, which leaves 80 ps (21 % of the limit) for
+the difference between the builder's estimate and the routed wires and for
+later changes to the tree's loads. ``host_clk`` reaches no sink more than
+140 um from its pin, and its target is 160 ps.
+
+Skew has three targets, one for each kind of sink, because the whole
+clock's figure is set by the memories, which the builder clocks ahead of the
+registers.
+
+.. list-table:: Skew targets at SS
+   :header-rows: 1
+
+   * - Sinks
+     - Target
+     - Reason
+   * - All registers of one clock
+     - 30 ps
+     - skew of this size left the registers' data pins clear of hold misses
+   * - Port registers
+     - every one within 15 ps of the registers' mean arrival
+     - half of the 30 ps that sign-off allows, since port budgets count from
+       that mean
+   * - Memory clock pins
+     - none later than the latest register, none more than 50 ps ahead of
+       the registers' mean
+     - the memories need 50 ps of hold at their inputs, and an early clock
+       gives it, while the same offset comes off the setup of the paths into
+       the memories
+
+In the tree-stage trial with clusters of 64 sinks (25.0 ps of register
+skew), 926 endpoints were within 5 ps of a hold miss at FF before repair.
+Of these, 599 were port inputs, 316 scan inputs fed from a flop on another
+leaf and 11 memory inputs, and none was a register's data pin. Hold buffers
+are therefore spent at the ports and on scan hops between leaves, and a
+register skew up to 30 ps costs little more.
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay itself is not charged to them. A port register that is
+clocked d ps after the mean takes d ps from its output paths, and the
+tightest inside budget is 348.7 ps on ``vrd_`` and ``sts_``. The port target
+keeps that loss under 15 ps, or 4 % of the budget.
+
+Measured trees
+~~~~~~~~~~~~~~
+
+The figures come from ``make clock-report`` on the routed and extracted
+``6_final.def``, at SS with the constraints' derates. The frozen layout is
+that of commit 2663e88 rebuilt from the frozen netlist, which repeats the
+figures of the layout of 02bfac8. The designed trees are the layout of
+commit 82e780b built the same way (``make final`` from the frozen netlist,
+four threads).
+
+.. list-table:: Insertion (min to max) and skew at SS, routed
+   :header-rows: 1
+
+   * - Sinks
+     - Frozen layout, 2663e88
+     - Designed trees, 82e780b
+   * - ``core_clk``, all sinks
+     - 222.4 to 273.3 ps, 50.8 ps
+     - 230.3 to 290.9 ps, 60.5 ps
+   * - ``core_clk`` registers
+     - 251.4 to 273.3 ps, 21.9 ps
+     - 265.5 to 290.9 ps, 25.4 ps
+   * - ``core_clk`` memory pins
+     - 222.4 to 268.2 ps, 45.8 ps
+     - 230.3 to 279.8 ps, 49.5 ps
+   * - ``core_clk`` port registers
+     - 252.9 to 271.8 ps, 18.9 ps
+     - 266.5 to 284.7 ps, 18.2 ps
+   * - ``u_accumulator``
+     - 15.8 ps
+     - 24.4 ps
+   * - ``u_tracker``
+     - 17.4 ps
+     - 24.5 ps
+   * - ``u_tag_map``
+     - 19.2 ps
+     - 25.3 ps
+   * - ``u_lanes``
+     - 14.5 ps
+     - 25.0 ps
+   * - ``u_ingress``, ``core_clk``
+     - 16.6 ps
+     - 17.6 ps
+   * - ``host_clk``, all sinks
+     - 91.5 to 141.2 ps, 49.7 ps
+     - 93.8 to 143.7 ps, 49.8 ps
+   * - ``host_clk`` registers
+     - 129.2 to 141.2 ps, 12.0 ps
+     - 134.8 to 143.7 ps, 8.8 ps
+   * - ``host_clk`` register file ``wclk`` pins
+     - 91.5 to 99.5 ps, 8.0 ps
+     - 93.8 to 100.9 ps, 7.1 ps
+   * - ``host_clk`` port registers
+     - 129.3 to 141.2 ps, 11.9 ps
+     - 135.0 to 143.7 ps, 8.7 ps
+
+.. list-table:: Layout results of the same two runs
+   :header-rows: 1
+
+   * - Figure
+     - Frozen layout, 2663e88
+     - Designed trees, 82e780b
+   * - Hold buffers at the tree stage (before memory inputs)
+     - 2,628 (37)
+     - 2,537 (58)
+   * - Hold buffers on the global routes
+     - 2,223
+     - 1,619
+   * - Cells added by the ECO
+     - 138
+     - 59
+   * - Setup and hold at the end, by the flow's timer
+     - +28.1 ps at SS, +8.4 ps at FF
+     - +36.3 ps at SS, +5.9 ps at FF
+   * - Global route overflow, router violations
+     - 0, 0
+     - 0, 0
+
+Both trees meet the insertion targets and the limit. The designed trees take
+15 % fewer hold cells, 4,215 against 4,989, and end with 8 ps more setup
+slack. The register skew of ``core_clk`` grew from 21.9 to 25.4 ps, within
+its target, because the larger leaf clusters span more of the core, and the
+whole clock's skew grew with it to 60.5 ps. The memory pins of ``core_clk``
+arrive between 3.1 ps after and 46.4 ps before the registers' mean of
+276.7 ps, and the ``wclk`` pins 38.9 to 46.0 ps before the ``host_clk`` mean
+of 139.8 ps, so the memory target holds. The port registers meet theirs on
+both clocks.
+
+The settings were chosen by trials of the tree stage alone, each from the
+same spread placement of the frozen netlist, with the stage's own setup and
+hold repair and ``make clock-report`` on its ``4_cts.def``. The scripts that
+ran them are not kept. The first setting of the table was also taken through
+routing with the flow (uncommitted): its tree stage added 2,879 hold buffers
+against 2,599 in the trial, and it ended with 5,088 hold cells in all, setup
++30.6 ps, hold +3.6 ps and 25.8 ps of ``core_clk`` register skew. Differences
+of about 10 % in the hold count between such runs are therefore within their
+spread.
+
+.. list-table:: Tree-stage trials
+   :header-rows: 1
+
+   * - Tree
+     - Hold buffers
+     - ``core_clk`` registers, insertion and skew
+   * - SLVT, clusters of 48 within 40 um, 80 um wires
+     - 2,599
+     - 258.1 to 272.8 ps, 14.7 ps
+   * - the same in LVT
+     - 3,311
+     - 298.8 to 318.1 ps, 19.4 ps
+   * - SLVT, clusters of 64 within 60 um, 100 um wires
+     - 2,350
+     - 256.9 to 281.9 ps, 25.0 ps
+   * - the same, memory pins on own buffers two levels above the nearest
+       register leaf
+     - 3,117
+     - 257.2 to 287.8 ps, 30.6 ps
+   * - SLVT, clusters of 24 within 25 um, 60 um wires, clock wires priced as
+       M5, memory pins one level above the nearest leaf
+     - 3,916
+     - 272.3 to 296.1 ps, 23.8 ps
+   * - SLVT, clusters of 64 within 60 um, 100 um wires, only the nine
+       ``wclk`` pins on own buffers two levels above the nearest leaf, in a
+       whole flow run stopped after the tree stage
+     - 3,197
+     - not measured
+
+Moving the memory pins closed the memories' offset (``host_clk`` skew 22.5 ps
+at the tree stage), but the hold buffers rose by a third. On ``core_clk`` the
+new buffers loaded the trunk nets that fed them. With only the ``wclk`` pins
+moved, the total hold miss at FF before repair grew from 6,629 to 9,500 ps.
+The memories therefore stay on the builder's own branches.
