@@ -50,8 +50,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach clock $clocks {
-  set count [llength [lmap entry $memory_pins {expr {[lindex $entry 1] eq $clock ? 1 : [continue]}}]]
+foreach clock $clocks count {28 9} {
+  set found [lmap entry $memory_pins {expr {[lindex $entry 1] eq $clock ? [lindex $entry 0] : [continue]}}]
+  expect_count "$clock memory clock pins" $found $count
   puts "cts: $clock reaches $count memory clock pins"
 }
 
@@ -89,8 +90,8 @@ foreach clock $clocks {
 # tree builder
 # the tree takes SLVT buffers only, so that every branch scales alike between corners; an LVT tree added 45 ps of
 # insertion and 700 hold buffers
-# leaf clusters of up to 64 sinks across 60 um put more scan neighbours on one leaf, which saved about 300 hold
-# buffers against clusters of 48 across 40 um
+# leaf clusters of up to 64 sinks across 60 um took fewer hold buffers than clusters of 48 across 40 um in both
+# pairs of runs
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 64 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none
