@@ -629,9 +629,10 @@ hold repair and ``make clock-report`` on its ``4_cts.def``. The scripts that
 ran them are not kept. The first setting of the table was also taken through
 routing with the flow (uncommitted): its tree stage added 2,879 hold buffers
 against 2,599 in the trial, and it ended with 5,088 hold cells in all, setup
-+30.6 ps, hold +3.6 ps and 25.8 ps of ``core_clk`` register skew. Differences
-of about 10 % in the hold count between such runs are therefore within their
-spread.
++30.6 ps, hold +3.6 ps and 25.8 ps of ``core_clk`` register skew. A trial
+and a flow run with the same settings can therefore differ by about 10 % in
+the hold count, while a second flow run of commit 82e780b repeated its
+figures.
 
 .. list-table:: Tree-stage trials
    :header-rows: 1
