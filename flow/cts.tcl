@@ -4,24 +4,8 @@ load_stage 3_place
 source $rules/padding.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
 
-# the placement is spread again with room for routes, since the placed database leaves a third of the die
-# above what detailed routing can fill; the routes then stalled at thousands of shorts
-estimate_parasitics -placement
-global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-detailed_placement
-
-# the scan_en tree is built again on the spread placement and repaired with its case analysis lifted,
-# because the held port leaves its slews untimed while sign-off still checks them
-source flow/scan_enable_tree.tcl
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set scan_enable_cells [scan_enable_tree_cells [[[ord::get_db_block] findBTerm scan_en] getNet]]
-set_dont_touch [get_cells [lmap inst $scan_enable_cells {$inst getName}]]
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells [lmap inst $scan_enable_cells {$inst getName}]]]]
-puts "cts: scan_en tree of [llength $scan_enable_cells] buffers"
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+# the scan_en tree comes from placement, built and repaired on the final spread
+set_dont_touch [get_cells scan_en_buffer_*]
 estimate_parasitics -placement
 
 # clock trees

@@ -2,25 +2,59 @@ source flow/common.tcl
 load_stage 2_scan
 source $rules/padding.tcl
 
+proc logic_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      incr count
+    }
+  }
+  return $count
+}
+puts "place: [logic_cells] logic cells from synthesis"
+
+# rough places for the chains
 # scan_en gets its own tree once the flops have places, so the placer's repairs leave it alone
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
+global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
+
+# final spread, with the chain and scan enable wires and room for all routes
+set_dont_touch [get_nets {scan_en scan_en_*}]
+set_dont_touch [get_cells scan_en_buffer_*]
+global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+puts "place: [logic_cells] logic cells after global placement"
+
+# scan_en tree again on the final places
+source flow/scan_enable_tree.tcl
+puts "place: [logic_cells] logic cells with the scan enable tree"
 
 # every port meets a buffer of its own
 buffer_ports
+puts "place: [logic_cells] logic cells with port buffers"
+
+# slew and load repair
+# scan_en is freed for this repair, because its case analysis leaves the tree's slews untimed while sign-off
+# checks them
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-detailed_placement
 
-# setup repair before the tree, so that the tree starts from paths that close;
-# the scan_en tree keeps its buffers, which repair would otherwise take out
-set_dont_touch [get_nets {scan_en scan_en_*}]
-set_dont_touch [get_cells scan_en_buffer_*]
-estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+# tree kept from later repairs
+set scan_enable_cells [scan_enable_tree_cells [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set scan_enable_names [lmap inst $scan_enable_cells {$inst getName}]
+set_dont_touch [get_cells $scan_enable_names]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $scan_enable_names]]]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+puts "place: scan_en tree of [llength $scan_enable_cells] buffers"
+puts "place: [logic_cells] logic cells after slew and load repair"
+
+# setup repair on the final spread, before the tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+puts "place: [logic_cells] logic cells after setup repair"
 check_placement -verbose
 
 # timing at the slow corner, ideal clocks
