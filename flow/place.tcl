@@ -20,9 +20,11 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
 # final spread, with the chain and scan enable wires and room for all routes
+# the placer's own timing repairs are dropped, because the repairs below redo them on the final spread
 set_dont_touch [get_nets {scan_en scan_en_*}]
 set_dont_touch [get_cells scan_en_buffer_*]
-global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -skip_initial_place -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+  -density $::env(PLACE_DENSITY)
 puts "place: [logic_cells] logic cells after global placement"
 
 # scan_en tree again on the final places
