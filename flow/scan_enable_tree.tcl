@@ -84,10 +84,10 @@ proc port_side_place {master} {
   list $x $y
 }
 
-# leaves of 16 scan enables, then levels of eight buffers, stronger towards the root
+# leaves of 32 scan enables, then levels of eight buffers, stronger towards the root
 set level 0
-set limit 16
-set masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set limit 32
+set masters {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 while {[llength $items] > 1} {
   set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
   set half_width [expr {[$master getWidth] / 2}]
