@@ -1,9 +1,6 @@
 create_clock -name core_clk -period 5000.0 [get_ports core_clk]
 create_clock -name host_clk -period 5000.0 [get_ports host_clk]
 
-# every chain shifts in this mode
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] braeburn_pi.common.sdc]
 
 # every port gets 40% of the shift period
@@ -26,3 +23,8 @@ set_input_delay {*}$core_outside -max $shift_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# scan_en is left free in this mode, so that its tree is timed to every scan enable pin within a shift cycle.
+# It also reaches the host_clk chains, and is given a second delay against that clock for them.
+set_input_delay {*}$host_outside -max $shift_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$host_outside -min 0 -add_delay [get_ports scan_en]
