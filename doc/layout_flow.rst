@@ -1,10 +1,11 @@
-Braeburn-PI layout after placement
-==================================
+Braeburn-PI layout flow
+=======================
 
-The placed database ``build/layout/3_place.odb`` is taken through the clock
-trees, timing repair, global and detailed routing and the final database to a
-GDS file. Each stage reads the database of the one before and writes its own
-into ``build/layout``. The tools that run each step are named in ``tools/``.
+The layout flow takes the scan netlist of the floorplan
+(``build/layout/2_scan.odb``) through placement, the clock trees, timing
+repair, global and detailed routing and the final database to a GDS file.
+Each stage reads the database of the one before and writes its own into
+``build/layout``. The tools that run each step are named in ``tools/``.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -13,6 +14,10 @@ into ``build/layout``. The tools that run each step are named in ``tools/``.
      - Script
      - Reads
      - Writes
+   * - ``make place``
+     - ``flow/place.tcl``
+     - ``2_scan.odb``
+     - ``3_place.odb``, ``3_place.def``
    * - ``make cts``
      - ``flow/cts.tcl``
      - ``3_place.odb``
@@ -36,13 +41,47 @@ into ``build/layout``. The tools that run each step are named in ``tools/``.
      - ``6_final.gds``
    * - ``make layout``
      -
-     - ``3_place.odb``
+     - ``2_scan.odb``
      - all of the above
 
 Every stage runs with ``THREADS`` threads (eight by default) and
 prints its results on lines that begin with the stage's name, which make
 repeats at the end of the stage. The checks ``make check-rules``,
 ``make clock-report`` and ``make slvt-share`` are described at the end.
+
+Placement
+---------
+
+Placement runs in two passes. A first global placement for wire length alone
+gives the scan flops rough places, on which the chains are stitched and the
+``scan_en`` tree is built. The second pass starts from those places and is
+driven by timing and by room for routes, with the chain nets and the tree
+already in the netlist, so that the placer counts their wires. It starts at
+the target density of 0.60 and raises it where its routing estimate is
+congested. The timing repairs that the placer makes while it spreads are
+dropped, because the repairs after it are made on the final places.
+
+The ``scan_en`` tree is then built again on the final places by
+``flow/scan_enable_tree.tcl``, which takes out the tree that is there, returns
+its loads to the ``scan_en`` net and splits them by halving the longer side of
+their bounding box until each cluster holds at most 32 scan enables. Each
+cluster gets a ``BUFx6f`` at its centre. These buffers are clustered again in
+groups of at most eight under ``BUFx12f`` buffers, and the root buffer stands
+just inside the core beside the ``scan_en`` pin.
+
+Every port then gets a buffer of its own, and slew, capacitance and fanout
+are repaired with the case analysis on ``scan_en`` lifted. The functional mode
+holds ``scan_en`` at 0, so without that the timer computes no slew on the tree
+while sign-off checks the slew at every scan enable. The tree's buffers and
+nets are marked don't-touch after this pass, so that no later repair resizes
+or removes them. Setup is repaired last, at the slow scene with ideal clocks,
+and the cells are legalized. Each step prints the count of logic cells after
+it on a ``place:`` line.
+
+In the shift mode ``scan_en`` is not held. It has an input delay of 2.0 ns
+(40 % of the 5 ns shift period) against both shift clocks, so sign-off times
+the tree to every scan enable pin, the clock gates' test enables included.
+The layout flow times the functional mode only.
 
 Corners
 -------
@@ -157,8 +196,10 @@ room for their wires.
 
 Spreading the placement again with room for routes removed it. The global
 route then ends without overflow in seconds, and the detailed route converges
-to no violation. The clock tree stage does this first until the placement
-stage leaves that room itself, after which the step changes little.
+to no violation. The clock tree stage did this at first, so the setup repair
+of the placement stage worked on places that changed afterwards, and setup was
+-100.4 ps after the tree. The placement stage now leaves that room itself (see
+Placement), and the clock tree stage starts from its places.
 
 .. list-table:: Congestion before and after the spreading
    :header-rows: 1
@@ -303,11 +344,10 @@ than 35 % of them are SLVT.
 Results
 -------
 
-The figures below come from the layout of the frozen RTL with the rebuilt
-scan enable tree, the port buffers and the extended M7 straps, built from a
-clean folder with eight threads on the shared machine, the layout of the
-record "Second whole sign-off run". Times are those between the stages' logs, and
-peak memory is the largest that a stage's commands reported.
+The figures below come from the layout of the record "Cell growth in the
+layout flow", built from the floorplan of the frozen RTL with four threads on
+the shared machine. Times are those between the stages' logs, and peak memory
+is the largest that a stage's commands reported.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -317,35 +357,28 @@ peak memory is the largest that a stage's commands reported.
      - Peak memory
      - Result
    * - ``place``
-     - 21 s
-     - 1.3 GB
-     - 702 input and 72 output buffers at the ports
+     - 95 s
+     - 1.6 GB
+     - 708 input and 72 output buffers at the ports, 1,177 scan enable
+       buffers, 130,707 logic cells
    * - ``cts``
-     - 90 s
-     - 2.9 GB
-     - 2,344 scan enable buffers, 123 trunk nets, 642 leaf nets, 2,628 hold
-       buffers (37 before memory inputs)
+     - 147 s
+     - 2.7 GB
+     - 138 trunk nets, 696 leaf nets, 3,128 hold buffers (30 before memory
+       inputs)
    * - ``route``
-     - 124 s
+     - 529 s
      - 4.4 GB
-     - no overflow, 555 setup and 2,223 hold cells on the global routes, two
+     - no overflow, 1,608 setup and 1,943 hold cells on the global routes, two
        tapered trunks routed again, 0 violations
    * - ``eco``
-     - 29 s
-     - 3.6 GB
-     - no slew or load to repair, 138 hold buffers, 0 violations
+     - 51 s
+     - 3.7 GB
+     - no slew or load to repair, 201 hold buffers, 0 violations
    * - ``final``
-     - 15 s
+     - 29 s
      - 2.7 GB
-     - 61 % utilization with tree and repairs, 143,541 logic cells
-   * - ``gds``
-     - 27 s
-     -
-     - 199 cells, the four memory cells empty
-   * - ``check-rules``
-     - 196 s
-     - 2.9 GB
-     - 7 passed
+     - 61 % utilization with tree and repairs, 138,364 logic cells
 
 .. list-table:: Worst slack and total negative slack (ps)
    :header-rows: 1
@@ -353,44 +386,32 @@ peak memory is the largest that a stage's commands reported.
    * - Step
      - Setup at SS
      - Hold at FF
+   * - Placed, ideal clocks
+     - 66.0 (0)
+     -
    * - After the tree, before repair
-     - -100.4 (-2,937)
-     - -27.1 (-5,958)
+     - 29.4 (0)
+     - -28.6 (-7,552)
    * - After repair behind the tree
-     - 19.1 (0)
+     - 13.5 (0)
      - 5.1 (0)
    * - On the global routes, before repair
-     - -75.5 (-4,872)
-     - -7.4 (-40)
+     - -134.8 (-4,328)
+     - -11.6 (-86)
    * - On the global routes, after repair
-     - 23.9 (0)
-     - 7.4 (0)
+     - 20.7 (0)
+     - 5.9 (0)
    * - Routed and extracted
-     - 28.1 (0)
-     - 6.4 (0)
+     - 19.0 (0)
+     - 2.4 (0)
    * - After the ECO, extracted
-     - 28.1 (0)
-     - 8.4 (0)
+     - 19.0 (0)
+     - 4.9 (0)
 
-.. list-table:: Clock trees at SS, routed and extracted
-   :header-rows: 1
-
-   * - Clock
-     - Sinks
-     - Insertion mean
-     - Insertion max
-     - Skew
-   * - ``core_clk``
-     - 24,622 registers, 28 memory pins
-     - 262.8 ps
-     - 273.3 ps
-     - 50.8 ps
-   * - ``host_clk``
-     - 614 registers, 9 register file write clocks
-     - 133.1 ps
-     - 141.2 ps
-     - 49.7 ps
-
-SLVT cells are 4.5 % of the 143,541 logic cells. The limits report of the
+The clock trees of this layout were not measured with ``make
+clock-report``, and the SLVT share was not counted. The limits report of the
 final stage, taken with ``scan_en`` free, lists no slew, load or fanout
-violation at SS.
+violation at SS. ``make check-rules`` passes six items and fails
+``clock_trunk_spacing`` at 12 places. The five that it names lie on M6 on
+``clknet_3_3_0_core_clk``, one of the two trunks that the route stage found
+tapered in both of its rounds and routed again.
