@@ -282,9 +282,11 @@ made 18,253 cells in place of 22,382, and the scan enable tree 1,170 fewer.
 The split between the two repairs moved, because slew repair now buffers the
 nets that the placer's own repairs used to buffer. Hold grew by 269 cells.
 Behind the tree 1,168 endpoints missed hold by up to 28.6 ps and took 3,128
-buffers, 477 more than before. These figures follow the skew of the clock
-trees, which were left as they are here, and are judged again with the
-reworked trees.
+buffers, 477 more than before. The unchanged tree settings gave a skew of
+62.1 ps on ``core_clk`` on the new placement (``make clock-report``, routed
+and extracted at SS), against 50.8 ps, and 308.4 ps of mean insertion
+against 262.8 ps. The hold figures follow that skew and are to be judged
+again with the reworked trees.
 
 Setup on the global routes reads 148 ps worse than after the repair behind
 the tree, against 95 ps before, and its repair made 1,608 cells in place of
@@ -341,8 +343,8 @@ Failed or not checked
 - Equivalence of the final netlist with the RTL was not checked. Setup
   repair now rebuilds cones of logic at placement too, so the proof may take
   longer.
-- The scan shift simulation, the clock report, the SLVT share and the GDS
-  were not run on this layout.
+- The scan shift simulation and the GDS were not run on this layout. SLVT
+  cells are 6.0 % of the cells (``make slvt-share``), against 4.5 %.
 - Of sign-off, only ``sdc``, ``constrained`` and ``exceptions`` were run.
 - A first rebuild with the placer's repairs kept and leaves of 16 was stopped
   in its detailed route to make room for the second. It had 136,870 cells
