@@ -293,6 +293,11 @@ the tree, against 95 ps before, and its repair made 1,608 cells in place of
 555. The estimate of placed wires is the first suspect and was not changed
 here. Why the step grew was not found.
 
+The final netlist was proved equal to the RTL by ``make eqcheck``
+(``-o`` on the final database and the synthesized netlist, so that make did
+not rebuild them), which passed with exit 0 in under a minute, although setup
+repair now rebuilds cones of logic at placement too.
+
 Timing of scan_en in the shift mode
 -----------------------------------
 
@@ -303,7 +308,14 @@ this layout::
     signoff run signoff/braeburn_pi.toml --only sdc,constrained,exceptions \
       --out build/so_sdc -D build=build/integ3 -j 4
 
-Their timing tables hold a setup and a hold path from ``scan_en`` to each of
+The run had not ended when this record was written, over half an hour into
+its audit sessions, so its verdict on the three checks is not known and the
+change of the shift constraints is not yet cleared by sign-off. The audit
+lists the ``scan_en`` paths to the other clock's scan enables as paths that
+start in one clock and end in the other (24,636 from ``host_clk`` and 619 from
+``core_clk``). They are timed as one 5 ns cycle, without an exception.
+
+Its timing tables hold a setup and a hold path from ``scan_en`` to each of
 the 25,239 scan enable pins (25,229 scan flops and the test enables of the
 clock gates):
 
@@ -340,12 +352,10 @@ Failed or not checked
   ready for sign-off.
 - Hold grew by 269 cells and is left to the reworked clock trees. Every hold
   figure here depends on their skew.
-- Equivalence of the final netlist with the RTL was not checked. Setup
-  repair now rebuilds cones of logic at placement too, so the proof may take
-  longer.
 - The scan shift simulation and the GDS were not run on this layout. SLVT
   cells are 6.0 % of the cells (``make slvt-share``), against 4.5 %.
-- Of sign-off, only ``sdc``, ``constrained`` and ``exceptions`` were run.
+- Of sign-off, only ``sdc``, ``constrained`` and ``exceptions`` were
+  started, and their verdict was not in by the end of this work.
 - A first rebuild with the placer's repairs kept and leaves of 16 was stopped
   in its detailed route to make room for the second. It had 136,870 cells
   placed and 139,699 behind the tree, with setup +2.3 ps after the tree.
