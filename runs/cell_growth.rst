@@ -308,12 +308,12 @@ this layout::
     signoff run signoff/braeburn_pi.toml --only sdc,constrained,exceptions \
       --out build/so_sdc -D build=build/integ3 -j 4
 
-The run had not ended when this record was written, over half an hour into
-its audit sessions, so its verdict on the three checks is not known and the
-change of the shift constraints is not yet cleared by sign-off. The audit
-lists the ``scan_en`` paths to the other clock's scan enables as paths that
-start in one clock and end in the other (24,636 from ``host_clk`` and 619 from
-``core_clk``). They are timed as one 5 ns cycle, without an exception.
+All three checks passed (``sdc`` 23 of 23 items, ``constrained`` 19 of 19,
+``exceptions`` 3 of 3). The run counts 129,780 timed endpoints, against
+104,540 in "Second whole sign-off run", and seven exceptions in place of
+eight, since the case analysis of the shift mode is gone. The ``scan_en``
+paths to the other clock's scan enables (24,636 from ``host_clk`` and 619
+from ``core_clk``) are timed as one 5 ns cycle, without an exception.
 
 Its timing tables hold a setup and a hold path from ``scan_en`` to each of
 the 25,239 scan enable pins (25,229 scan flops and the test enables of the
@@ -354,8 +354,9 @@ Failed or not checked
   figure here depends on their skew.
 - The scan shift simulation and the GDS were not run on this layout. SLVT
   cells are 6.0 % of the cells (``make slvt-share``), against 4.5 %.
-- Of sign-off, only ``sdc``, ``constrained`` and ``exceptions`` were
-  started, and their verdict was not in by the end of this work.
+- Of sign-off, only ``sdc``, ``constrained`` and ``exceptions`` were run
+  (all passed, in 68 minutes on the shared machine). Slack, electrical,
+  crossings and the rest were not run on this layout.
 - A first rebuild with the placer's repairs kept and leaves of 16 was stopped
   in its detailed route to make room for the second. It had 136,870 cells
   placed and 139,699 behind the tree, with setup +2.3 ps after the tree.
