@@ -31,13 +31,18 @@ not finish in time. Logs and traces are written to ``build/model``.
      - 8,702,261
      - 128 to 134 s
    * - bank pipeline
-     - 538,883
-     - 4,329,460
-     - 73 to 86 s
+     - fails the verdict bound (P7) after 244,709 to 1,029,995
+     - 1,109,178 to 5,431,342
+     - 5 to 27 s
 
-The times are those of two runs on the build machine under load. Most of
-each run is the liveness check, which rumur makes on one thread after the
-search (the search of the message model takes 19 s).
+The times are those of runs on the build machine under load. Most of the
+message model's run is the liveness check, which rumur makes on one thread
+after the search (the search alone takes 19 s). The bank pipeline model
+follows the scheduler of the frozen RTL, which breaks the verdict bound (P7),
+so ``make model`` fails on it. ``make model-bank_pipeline-old`` runs the same
+checker and passes only when the bound invariant is the check that fails. It
+was seen to fail on a copy of the model with a bound of 40 cycles, which ran
+into its time limit.
 
 Message model
 -------------
@@ -134,8 +139,8 @@ completion decision.
    * - Command slots
      - 2, of 1 or 2 sectors
    * - Data
-     - two windows a sector, of values 1 and 2, XORed into a 2-bit partial
-       value
+     - two windows a sector (``WINDOWS``), window *w* of value 2^\ *w*,
+       XORed into a partial value
    * - Tags
      - one data tag (windows in order) and one metadata tag a command
    * - Lane queue, PI queue, walk requests
@@ -159,6 +164,34 @@ tags are zero and, after a failure, the last step of its error walk has been
 taken. Either tag can end in error in place of its next update. Commands are
 submitted between cycles into free slots and reused without limit.
 
+An update reaches the scheduler a fixed time after the FIFO read of its beat,
+and the write buffer keeps for each sector slot its age, the cycles since the
+later of the FIFO reads of the sector's last window and of its PI. The lane
+offers an update at most every other cycle, because one lane takes a beat
+every two cycles. The unpacker takes a metadata beat at most every other
+cycle, because a metadata beat holds the beat register for two. The data and
+PI sources are otherwise free of each other.
+
+.. list-table:: Arrival and verdict times
+   :header-rows: 1
+
+   * - Event
+     - Cycles after the FIFO read
+   * - lane update at the scheduler
+     - 11, or 12 for a beat read in the cycle in which the lane took the beat
+       before it, which then waits a cycle in the beat register
+   * - PIs of a beat at the scheduler
+     - 3
+   * - verdict
+     - 3 after the model cycle of its write, at most 16
+
+A verdict leaves three cycles after the model cycle that makes its write: at
+S + 4 for an update read at decision S, which the model writes in the next
+cycle, and at S + 3 for a merged update, which it writes in the cycle of its
+decision. A sector is therefore late when its age reaches 14 before its
+write. Ages stop at 12 until all of the sector has arrived, because no
+arrival is older than that, and at 14 after it.
+
 .. list-table:: Checks of the bank pipeline model
    :header-rows: 1
 
@@ -179,9 +212,15 @@ submitted between cycles into free slots and reused without limit.
      - A command completes only with none of its updates or ends left in a
        queue, a bank or the end register. An error step gives a verdict only
        to a command with a failed tag.
+   * - Verdict bound
+     - A sector whose last window and PI have both reached the scheduler is
+       never older than 13 cycles while it waits for its write.
    * - Deadlock
      - From every state a state is reachable with no active command and an
        empty pipeline (rumur liveness property).
+
+The lane queue holds one update and overflows when a second would wait
+behind it, which is checked rather than prevented.
 
 This model needs no stop flag, because no input can empty a stuck queue or
 bank, and every verdict checks the slot's contents, so an injected error
@@ -191,7 +230,7 @@ Findings
 --------
 
 Each finding below is a counterexample trace of one of the models, given step
-by step. P1 to P4 come from the message model and P5 and P6 from the bank
+by step. P1 to P4 come from the message model and P5 to P8 from the bank
 pipeline model. P1 to P3 were found by letting the environment do what the
 interface did not yet forbid, and the model now follows the rule decided for
 each. P4 to P6 were found under earlier completion and tag end rules, and
@@ -320,6 +359,75 @@ sectors and its tags are zero, as the specification's "Completion tracker" and
 the interface's "Normal operation" now say. The pi_order run, whose PIs stand
 straight before or after the data of their sectors, is where a data update can
 merge into the write of its slot's PI.
+
+P7, a last data window behind a PI write of its bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace is the shortest, from ``make model-bank_pipeline-old MODEL_THREADS=1
+MODEL_DIR=build/model-1`` (16 steps, 2,728,154 states searched in 220 s).
+Cycles are counted from the first model cycle, and each FIFO read is the
+arrival less its fixed time.
+
+#. Command 1 owns slot 0 (bank 0) and command 0 owns slots 1 and 2 (banks 1
+   and 0). The three marks issue in cycles 1 to 3, and the PI of slot 0 in
+   cycle 5.
+#. Data beats are read in cycles -2 (slot 0, window 0), 0 (slot 1, window 0)
+   and 1 (slot 0, window 1). The last was read in the cycle in which the lane
+   took the beat before it, so it waits a cycle in the beat register.
+#. A metadata beat with the PIs of slots 1 and 2 is read in cycle 9. At
+   decision 12 the PI of slot 1 merges into the lane write of slot 1, and the
+   PI of slot 2 reads bank 0.
+#. The last window of slot 0 reaches the scheduler at 13, 12 cycles after its
+   FIFO read, while bank 0 writes the PI of slot 2. It issues at 14 and its
+   verdict leaves at 18, 17 cycles after the FIFO read.
+
+Lines from the last three steps of the trace::
+
+    Rule "cycle", lane_input: lane_waited, lane_command: Command_1, pi_input: pi_idle, pi_command: Command_1 fired.
+    buffer[0].age:12
+    buffer[0].sent_windows:2
+    lane_queue.entry[0].slot:0
+    banks[0].op.kind:pi_op
+    banks[0].op.slot:2
+    Rule "cycle", lane_input: lane_idle, lane_command: Command_1, pi_input: pi_idle, pi_command: Command_1 fired.
+    buffer[0].age:13
+    Rule "cycle", lane_input: lane_idle, lane_command: Command_1, pi_input: pi_idle, pi_command: Command_1 fired.
+    buffer[0].age:14
+    banks[0].op.kind:data_op
+    banks[0].op.slot:0
+
+This is the 17-cycle case that the specification gives under "Latency". The
+runs on four threads find traces of the same kind, in which the bank is held
+by a PI or a mark step of another slot.
+
+P8, a PI behind a data stream into its bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two windows a sector are too few for a stream to hold a PI past the bound.
+A copy of the model without the beat register's wait found no late verdict
+in a full search of its states (about 4.6 million), and its liveness check
+was stopped at the time limit. The trace below comes from a copy of
+the model with five windows a sector and no wait in the beat register, on
+four threads (27 steps, 3,590,614 states searched in 73 s). Slots 1 and 3
+are both in bank 1, and cycles and FIFO reads are counted as in P7.
+
+#. Command 1 owns slot 3 and command 0 owns slot 1. The data beats of slot 3
+   are read in cycles -4, -1, 2, 4 and 6, and each of its lane updates takes
+   bank 1 when it arrives or a cycle later.
+#. A metadata beat with the PI of slot 1 is read in cycle 9 and waits behind
+   the stream, because bank 1 is either writing slot 3 or taken by its next
+   lane update. It issues in cycle 19, after the stream has left the bank.
+#. A metadata beat with the PI of slot 3 is read in cycle 11 and waits in the
+   PI queue behind the PI of slot 1. The first two data beats of slot 1 are
+   read in cycles 10 and 12.
+#. From cycle 20 the PI of slot 3 heads the queue, and the lane updates of
+   slot 1 take bank 1 in every other cycle. At cycle 25, 14 cycles after
+   the FIFO read of its PI, slot 3 is still waiting for that PI to issue.
+   With the other three beats of slot 1 read every other cycle, the PI
+   would issue at cycle 31.
+
+With 4096-byte sectors the same order holds a PI for about 128 cycles, as the
+specification says under "Latency".
 
 Decisions
 ---------
@@ -454,8 +562,12 @@ last cycle that ``tag_ready`` is high must reach the per-tag bits before that
 pass looks up its tag. The model cannot show this. The host_reset run covers it
 with takes timed against the fall of ``tag_ready`` on tags 0 to 3.
 
-The bank pipeline model has two banks in place of four, one data tag and one
-metadata tag a command with windows in order, no CRC or guard values, no tag
-checks or context reads, no credit loop and no latency bound. Its lane
-queue holds one update, where the RTL's holds sixteen and can schedule an
-update in the cycle it arrives.
+The bank pipeline model has two banks in place of four and two windows a
+sector in place of 8 or 64, so a data stream holds a bank for four cycles at
+most. It has one data tag and one metadata tag a command with windows in
+order, no CRC or guard values, no tag checks or context reads and no credit
+loop. A metadata beat carries at most two PIs, so the later pairs of a full
+beat, which wait in the unpacker, are left out. Data and metadata beats are
+read from the FIFO independently of each other, each source only spaced as
+given above, so the model allows some orders that the shared beat register
+does not.

@@ -7,6 +7,14 @@ const
   PI_DEPTH: 2;
   WALK_DEPTH: 2;
   ISSUE_SLOTS: 2;
+  WINDOWS: 2;
+
+  -- cycles from a FIFO read to the first decision, and from the cycle of a write to its verdict
+  DATA_AGE: 11;
+  PI_AGE: 3;
+  VERDICT_DELAY: 3;
+  BOUND: 16;
+  LATE_AGE: BOUND - VERDICT_DELAY + 1;
 
 type
   Command: scalarset(COMMAND_COUNT);
@@ -15,15 +23,18 @@ type
   SectorCount: 1..2;
   SectorIndex: 0..1;
 
-  -- two data windows a sector, window w adds 2^w to the partial value
-  Partial: 0..3;
-  WindowCount: 0..2;
-  DataIndex: 0..3;
+  -- window w of a sector adds 2^w to the partial value
+  Partial: 0..(1 << WINDOWS) - 1;
+  WindowCount: 0..WINDOWS;
+  DataIndex: 0..2 * WINDOWS - 1;
+  DataCount: 0..2 * WINDOWS;
+  Age: 0..LATE_AGE;
+  Gap: 0..2;
   IssueIndex: 0..ISSUE_SLOTS - 1;
   IssueCount: 0..ISSUE_SLOTS;
 
   OpKind: enum { data_op, pi_op, end_op, mark_op, error_op };
-  LaneInput: enum { lane_idle, lane_data, lane_error };
+  LaneInput: enum { lane_idle, lane_data, lane_waited, lane_error };
   PiInput: enum { pi_idle, pi_one, pi_two, pi_error };
 
   Op: record
@@ -71,7 +82,7 @@ type
   TagState: record
     ended: boolean;
     failed: boolean;
-    outstanding: 0..4;
+    outstanding: DataCount;
   end;
 
   Tracker: record
@@ -88,7 +99,7 @@ type
   -- write buffer and the reads that feed the queues
   Source: record
     active: boolean;
-    data_sent: 0..4;
+    data_sent: DataCount;
     pi_sent: 0..2;
     data_done: boolean;
     pi_done: boolean;
@@ -100,6 +111,8 @@ type
     sent_value: Partial;
     sent_windows: WindowCount;
     sent_pi: boolean;
+    timed: boolean;
+    age: Age;
   end;
 
 var
@@ -118,6 +131,8 @@ var
   banks: array [Bank] of BankStage;
   late_ends: array [IssueIndex] of Op;
   late_count: IssueCount;
+  lane_gap: Gap;
+  pi_gap: Gap;
   slots: array [Slot] of SlotEntry;
   tracker: array [Command] of Tracker;
 
@@ -184,7 +199,7 @@ begin
   assert slots[s].partial = buffer[s].sent_value & slots[s].windows = buffer[s].sent_windows
     "verdict on a partial value that is not the XOR of the slot's updates";
   assert slots[s].pi = buffer[s].sent_pi "verdict with a PI that was not applied exactly once";
-  assert fail | (slots[s].windows = 2 & slots[s].pi) "passing verdict on an incomplete slot";
+  assert fail | (slots[s].windows = WINDOWS & slots[s].pi) "passing verdict on an incomplete slot";
   undefine buffer[s];
   buffer[s].waiting := false;
 
@@ -200,7 +215,7 @@ begin
     s := o.slot;
     assert slots[s].awaiting & slots[s].owner = o.command "update for a slot not awaiting it";
     if o.kind = data_op then
-      assert slots[s].windows < 2 "third data window for a slot";
+      assert slots[s].windows < WINDOWS "data window beyond the sector";
       slots[s].partial := slots[s].partial ^ o.value;
       slots[s].windows := slots[s].windows + 1;
     else
@@ -229,7 +244,7 @@ end;
 -- completion decision
 procedure complete(s: Slot);
 begin
-  if slots[s].awaiting & slots[s].windows = 2 & slots[s].pi then
+  if slots[s].awaiting & slots[s].windows = WINDOWS & slots[s].pi then
     give_verdict(s, false);
   end;
 end;
@@ -272,6 +287,8 @@ begin
   end;
   undefine late_ends;
   late_count := 0;
+  lane_gap := 2;
+  pi_gap := 2;
 end;
 
 -- command submission
@@ -294,6 +311,7 @@ ruleset c: Command; first: Slot; sectors: SectorCount do
         buffer[slot_of(first, i)].sent_value := 0;
         buffer[slot_of(first, i)].sent_windows := 0;
         buffer[slot_of(first, i)].sent_pi := false;
+        buffer[slot_of(first, i)].timed := false;
       end;
     end;
 
@@ -315,19 +333,28 @@ ruleset c: Command; first: Slot; sectors: SectorCount do
 end;
 
 -- inputs of one cycle
+function arrived(s: Slot): boolean;
+begin
+  return buffer[s].waiting & buffer[s].sent_windows = WINDOWS & buffer[s].sent_pi;
+end;
+
 function marked(c: Command): boolean;
 begin
   return tracker[c].active & tracker[c].marks_written = tracker[c].sectors;
 end;
 
+-- one lane takes a beat every other cycle, and a beat that waited in the beat register follows the one before by exactly two
 function lane_input_allowed(input: LaneInput; c: Command): boolean;
 begin
   if input = lane_idle then return true; end;
-  return source[c].active & marked(c) & !source[c].data_done & lane_queue.count < LANE_DEPTH;
+  if lane_gap = 0 | (input = lane_waited & lane_gap != 1) then return false; end;
+  return source[c].active & marked(c) & !source[c].data_done;
 end;
 
+-- a metadata beat holds the beat register for two cycles
 function pi_input_allowed(input: PiInput; c: Command): boolean;
 begin
+  if input != pi_idle & pi_gap = 0 then return false; end;
   switch input
   case pi_idle:
     return true;
@@ -339,26 +366,46 @@ begin
   end;
 end;
 
-procedure send_data(c: Command);
+-- the age of a sector counts from the latest FIFO read of its last window and its PI
+procedure time_arrival(s: Slot; age: Age);
+begin
+  if !buffer[s].timed then
+    buffer[s].age := age;
+  elsif age < buffer[s].age then
+    buffer[s].age := age;
+  end;
+  buffer[s].timed := true;
+end;
+
+procedure push_lane(o: Op);
+begin
+  assert lane_queue.count < LANE_DEPTH "lane queue overflow";
+  push(lane_queue, o);
+end;
+
+procedure send_data(c: Command; age: Age);
 var o: Op;
     s: Slot;
     d: DataIndex;
 begin
   d := source[c].data_sent;
-  s := slot_of(tracker[c].first, d / 2);
+  s := slot_of(tracker[c].first, d / WINDOWS);
   undefine o;
   o.kind := data_op;
   o.slot := s;
   o.command := c;
   o.metadata := false;
-  o.value := 1 << (d % 2);
+  o.value := 1 << (d % WINDOWS);
   o.failed := false;
   o.paired := false;
-  o.ends := d + 1 = 2 * tracker[c].sectors;
-  push(lane_queue, o);
+  o.ends := d + 1 = WINDOWS * tracker[c].sectors;
+  push_lane(o);
 
   buffer[s].sent_value := buffer[s].sent_value ^ o.value;
   buffer[s].sent_windows := buffer[s].sent_windows + 1;
+  if buffer[s].sent_windows = WINDOWS then
+    time_arrival(s, age);
+  end;
   tracker[c].tag[false].outstanding := tracker[c].tag[false].outstanding + 1;
   source[c].data_sent := d + 1;
   if o.ends then
@@ -384,6 +431,7 @@ begin
   push(pi_queue, o);
 
   buffer[s].sent_pi := true;
+  time_arrival(s, PI_AGE);
   tracker[c].tag[true].outstanding := tracker[c].tag[true].outstanding + 1;
   source[c].pi_sent := i + 1;
   if o.ends then
@@ -405,7 +453,7 @@ begin
     push(pi_queue, o);
     source[c].pi_done := true;
   else
-    push(lane_queue, o);
+    push_lane(o);
     source[c].data_done := true;
   end;
 end;
@@ -620,22 +668,51 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
       end;
     end;
 
+    -- sector ages
+    for s: Slot do
+      if buffer[s].waiting then
+        if buffer[s].timed & buffer[s].age < LATE_AGE then
+          -- until all of a sector has arrived, ages past the oldest arrival's behave alike, so they stop there
+          if arrived(s) | buffer[s].age < DATA_AGE + 1 then
+            buffer[s].age := buffer[s].age + 1;
+          end;
+        end;
+      end;
+    end;
+
     -- inputs for the next cycle
     switch lane_input
-    case lane_data: send_data(lane_command);
+    case lane_data: send_data(lane_command, DATA_AGE);
+    case lane_waited: send_data(lane_command, DATA_AGE + 1);
     case lane_error: send_error(lane_command, false);
     end;
+    if lane_input != lane_idle then
+      lane_gap := 0;
+    elsif lane_gap < 2 then
+      lane_gap := lane_gap + 1;
+    end;
+
     switch pi_input
     case pi_one: send_pi(pi_command, false);
     case pi_two: send_pi(pi_command, true); send_pi(pi_command, false);
     case pi_error: send_error(pi_command, true);
     end;
+    if pi_input != pi_idle then
+      pi_gap := 0;
+    elsif pi_gap < 2 then
+      pi_gap := pi_gap + 1;
+    end;
   end;
 end;
 
 -- properties
+invariant "a sector's verdict leaves within the bound after its last FIFO read"
+  forall s: Slot do
+    arrived(s) -> buffer[s].age < LATE_AGE
+  end;
+
 invariant "a complete slot never waits for its verdict"
-  forall s: Slot do !(slots[s].awaiting & slots[s].windows = 2 & slots[s].pi) end;
+  forall s: Slot do !(slots[s].awaiting & slots[s].windows = WINDOWS & slots[s].pi) end;
 
 invariant "a slot awaits a verdict only for the write buffer's command"
   forall s: Slot do

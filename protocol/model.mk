@@ -3,9 +3,9 @@ MODELS := messages bank_pipeline
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 
-.PHONY: model $(MODELS:%=model-%)
+.PHONY: model $(MODELS:%=model-%) model-bank_pipeline-old
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.checker
-model: $(MODELS:%=model-%)
+model: $(MODELS:%=model-%) model-bank_pipeline-old
 
 $(MODEL_DIR)/%.c: protocol/%.m
 	mkdir -p $(MODEL_DIR)
@@ -28,3 +28,16 @@ $(MODELS:%=model-%): model-%: $(MODEL_DIR)/%.checker
 	  echo "model $*: failed, trace in $(MODEL_DIR)/$*.log"; exit 1; \
 	fi; \
 	echo "model $*: $$(grep -A2 'State Space Explored' $(MODEL_DIR)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//'), $$seconds s wall"
+
+# the fixed-priority scheduler must break the verdict bound, so this target passes only on that failure
+BOUND_FAILURE := verdict leaves within the bound after its last FIFO read" failed
+
+model-bank_pipeline-old: $(MODEL_DIR)/bank_pipeline.checker
+	status=0; \
+	timeout $(MODEL_SECONDS) $< > $(MODEL_DIR)/bank_pipeline_old.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF '$(BOUND_FAILURE)' $(MODEL_DIR)/bank_pipeline_old.log; then \
+	  echo "model bank_pipeline-old: the fixed-priority scheduler breaks the verdict bound, as expected, trace in $(MODEL_DIR)/bank_pipeline_old.log"; \
+	else \
+	  grep -v '^[[:space:]]*thread ' $(MODEL_DIR)/bank_pipeline_old.log | tail -n 20; \
+	  echo "model bank_pipeline-old: the bound invariant did not fail (exit status $$status)"; exit 1; \
+	fi
