@@ -1,20 +1,27 @@
--- sizes
+-- the frozen RTL's fixed-priority scheduler and beat register in place of the aged lane grant
 const
+  OLD_ARBITRATION: false;
+
+  -- ages change no transition, so one run checks the bound with them and another the liveness without
+  TIMED: true;
+
+-- sizes
   BANK_COUNT: 2;
   SLOT_COUNT: 4;
   COMMAND_COUNT: 2;
-  LANE_DEPTH: 1;
   PI_DEPTH: 2;
   WALK_DEPTH: 2;
   ISSUE_SLOTS: 2;
   WINDOWS: 2;
 
   -- cycles from a FIFO read to the first decision, and from the cycle of a write to its verdict
-  DATA_AGE: 11;
+  DATA_AGE: OLD_ARBITRATION ? 11 : 10;
+  OLDEST_ARRIVAL: OLD_ARBITRATION ? DATA_AGE + 1 : DATA_AGE;
   PI_AGE: 3;
   VERDICT_DELAY: 3;
   BOUND: 16;
   LATE_AGE: BOUND - VERDICT_DELAY + 1;
+  LANE_GAP_TOP: OLD_ARBITRATION ? 2 : 1;
 
 type
   Command: scalarset(COMMAND_COUNT);
@@ -29,7 +36,8 @@ type
   DataIndex: 0..2 * WINDOWS - 1;
   DataCount: 0..2 * WINDOWS;
   Age: 0..LATE_AGE;
-  Gap: 0..2;
+  LaneGap: 0..LANE_GAP_TOP;
+  PiGap: 0..1;
   IssueIndex: 0..ISSUE_SLOTS - 1;
   IssueCount: 0..ISSUE_SLOTS;
 
@@ -131,8 +139,9 @@ var
   banks: array [Bank] of BankStage;
   late_ends: array [IssueIndex] of Op;
   late_count: IssueCount;
-  lane_gap: Gap;
-  pi_gap: Gap;
+  lane_fresh: boolean;
+  lane_gap: LaneGap;
+  pi_gap: PiGap;
   slots: array [Slot] of SlotEntry;
   tracker: array [Command] of Tracker;
 
@@ -287,8 +296,9 @@ begin
   end;
   undefine late_ends;
   late_count := 0;
-  lane_gap := 2;
-  pi_gap := 2;
+  lane_fresh := false;
+  lane_gap := LANE_GAP_TOP;
+  pi_gap := 1;
 end;
 
 -- command submission
@@ -343,15 +353,17 @@ begin
   return tracker[c].active & tracker[c].marks_written = tracker[c].sectors;
 end;
 
--- one lane takes a beat every other cycle, and a beat that waited in the beat register follows the one before by exactly two
+-- a gap counts the cycles since the source last offered, so zero means it offered in this cycle
 function lane_input_allowed(input: LaneInput; c: Command): boolean;
 begin
   if input = lane_idle then return true; end;
-  if lane_gap = 0 | (input = lane_waited & lane_gap != 1) then return false; end;
+  if lane_gap = 0 then return false; end;
+
+  -- a beat that waited in the beat register follows the one before by exactly two cycles
+  if input = lane_waited & (!OLD_ARBITRATION | lane_gap != 1) then return false; end;
   return source[c].active & marked(c) & !source[c].data_done;
 end;
 
--- a metadata beat holds the beat register for two cycles
 function pi_input_allowed(input: PiInput; c: Command): boolean;
 begin
   if input != pi_idle & pi_gap = 0 then return false; end;
@@ -369,6 +381,7 @@ end;
 -- the age of a sector counts from the latest FIFO read of its last window and its PI
 procedure time_arrival(s: Slot; age: Age);
 begin
+  if !TIMED then return; end;
   if !buffer[s].timed then
     buffer[s].age := age;
   elsif age < buffer[s].age then
@@ -379,7 +392,11 @@ end;
 
 procedure push_lane(o: Op);
 begin
-  assert lane_queue.count < LANE_DEPTH "lane queue overflow";
+  if OLD_ARBITRATION then
+    assert lane_queue.count = 0 "lane queue overflow";
+  elsif lane_queue.count = 0 then
+    lane_fresh := true;
+  end;
   push(lane_queue, o);
 end;
 
@@ -577,6 +594,9 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
       end_count: 0..4;
       taken: boolean;
       lane_taken: boolean;
+      first_taken: boolean;
+      fresh: boolean;
+      pi_offered: boolean;
       pair: boolean;
       mark: boolean;
   begin
@@ -590,16 +610,19 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
     undefine ends;
     end_count := 0;
 
-    -- lane update, PIs of one beat, walk step
+    -- lane update, PIs of one beat, fresh lane update, walk step
     lane_taken := false;
-    if lane_queue.count > 0 then
+    first_taken := false;
+    fresh := lane_queue.count = 1 & lane_fresh;
+    pi_offered := pi_queue.count > 0;
+    if lane_queue.count > 0 & !fresh then
       try_issue(cycle, lane_queue.entry[0], lane_taken);
       if lane_taken then pop(lane_queue); end;
     end;
-    if pi_queue.count > 0 then
+    if pi_offered then
       pair := pi_queue.entry[0].paired & !lane_taken;
-      try_issue(cycle, pi_queue.entry[0], taken);
-      if taken then
+      try_issue(cycle, pi_queue.entry[0], first_taken);
+      if first_taken then
         pop(pi_queue);
         if pair then
           try_issue(cycle, pi_queue.entry[0], taken);
@@ -607,9 +630,13 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
         end;
       end;
     end;
+    if fresh & !first_taken then
+      try_issue(cycle, lane_queue.entry[0], lane_taken);
+      if lane_taken then pop(lane_queue); end;
+    end;
 
-    -- submission and error walks take turns
-    if mark_count > 0 | error_count > 0 then
+    -- submission and error walks take turns, and wait while a PI is offered
+    if (mark_count > 0 | error_count > 0) & (OLD_ARBITRATION | !pi_offered) then
       mark := mark_count > 0 & (error_count = 0 | !error_turn);
       try_issue(cycle, walk_op(mark), taken);
       if taken then
@@ -668,12 +695,18 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
       end;
     end;
 
+    -- a lane update left over is offered again from the lanes' output or the hold register, which holds one
+    if !OLD_ARBITRATION then
+      assert lane_queue.count <= 1 "lane update behind a full hold register";
+      lane_fresh := false;
+    end;
+
     -- sector ages
     for s: Slot do
-      if buffer[s].waiting then
+      if buffer[s].waiting & TIMED then
         if buffer[s].timed & buffer[s].age < LATE_AGE then
           -- until all of a sector has arrived, ages past the oldest arrival's behave alike, so they stop there
-          if arrived(s) | buffer[s].age < DATA_AGE + 1 then
+          if arrived(s) | buffer[s].age < OLDEST_ARRIVAL then
             buffer[s].age := buffer[s].age + 1;
           end;
         end;
@@ -688,7 +721,7 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
     end;
     if lane_input != lane_idle then
       lane_gap := 0;
-    elsif lane_gap < 2 then
+    elsif lane_gap < LANE_GAP_TOP then
       lane_gap := lane_gap + 1;
     end;
 
@@ -699,15 +732,15 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
     end;
     if pi_input != pi_idle then
       pi_gap := 0;
-    elsif pi_gap < 2 then
-      pi_gap := pi_gap + 1;
+    else
+      pi_gap := 1;
     end;
   end;
 end;
 
 -- properties
 invariant "a sector's verdict leaves within the bound after its last FIFO read"
-  forall s: Slot do
+  TIMED -> forall s: Slot do
     arrived(s) -> buffer[s].age < LATE_AGE
   end;
 
@@ -720,6 +753,6 @@ invariant "a slot awaits a verdict only for the write buffer's command"
   end;
 
 liveness "every slot gets its verdict and the pipeline drains"
-  forall c: Command do !tracker[c].active end
+  TIMED | forall c: Command do !tracker[c].active end
   & lane_queue.count = 0 & pi_queue.count = 0 & mark_count = 0 & error_count = 0
   & forall b: Bank do !banks[b].writing end & late_count = 0;

@@ -1,14 +1,28 @@
 MODEL_DIR := $(BUILD)/model
-MODELS := messages bank_pipeline
+MODELS := messages bank_pipeline bank_pipeline-live
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 
 .PHONY: model $(MODELS:%=model-%) model-bank_pipeline-old
-.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.checker
+.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.checker
 model: $(MODELS:%=model-%) model-bank_pipeline-old
+
+# variants of the bank pipeline model, each with one constant changed
+$(MODEL_DIR)/bank_pipeline-live.m: protocol/bank_pipeline.m
+	mkdir -p $(MODEL_DIR)
+	sed 's/^  TIMED: true;/  TIMED: false;/' $< > $@
+	grep -q '^  TIMED: false;' $@
+
+$(MODEL_DIR)/bank_pipeline-old.m: protocol/bank_pipeline.m
+	mkdir -p $(MODEL_DIR)
+	sed 's/^  OLD_ARBITRATION: false;/  OLD_ARBITRATION: true;/' $< > $@
+	grep -q '^  OLD_ARBITRATION: true;' $@
 
 $(MODEL_DIR)/%.c: protocol/%.m
 	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_DIR)/%.checker: $(MODEL_DIR)/%.c
@@ -32,12 +46,12 @@ $(MODELS:%=model-%): model-%: $(MODEL_DIR)/%.checker
 # the fixed-priority scheduler must break the verdict bound, so this target passes only on that failure
 BOUND_FAILURE := verdict leaves within the bound after its last FIFO read" failed
 
-model-bank_pipeline-old: $(MODEL_DIR)/bank_pipeline.checker
+model-bank_pipeline-old: $(MODEL_DIR)/bank_pipeline-old.checker
 	status=0; \
-	timeout $(MODEL_SECONDS) $< > $(MODEL_DIR)/bank_pipeline_old.log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && grep -qF '$(BOUND_FAILURE)' $(MODEL_DIR)/bank_pipeline_old.log; then \
-	  echo "model bank_pipeline-old: the fixed-priority scheduler breaks the verdict bound, as expected, trace in $(MODEL_DIR)/bank_pipeline_old.log"; \
+	timeout $(MODEL_SECONDS) $< > $(MODEL_DIR)/bank_pipeline-old.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF '$(BOUND_FAILURE)' $(MODEL_DIR)/bank_pipeline-old.log; then \
+	  echo "model bank_pipeline-old: the fixed-priority scheduler breaks the verdict bound, as expected, trace in $(MODEL_DIR)/bank_pipeline-old.log"; \
 	else \
-	  grep -v '^[[:space:]]*thread ' $(MODEL_DIR)/bank_pipeline_old.log | tail -n 20; \
+	  grep -v '^[[:space:]]*thread ' $(MODEL_DIR)/bank_pipeline-old.log | tail -n 20; \
 	  echo "model bank_pipeline-old: the bound invariant did not fail (exit status $$status)"; exit 1; \
 	fi
