@@ -17,7 +17,10 @@ Running the models
 --deadlock-detection stuck``), compiles the checker with ``cc -O2 -mcx16`` and
 runs it with a limit of 300 s (``MODEL_SECONDS``). The target fails when a
 checker reports an error, a deadlock or a liveness violation, and when it does
-not finish in time. Logs and traces are written to ``build/model``.
+not finish in time. The bank pipeline model runs three times, with ages for
+the verdict bound, without them for the liveness property, and with the
+frozen RTL's scheduler, which must break the bound. Logs and traces are
+written to ``build/model``.
 
 .. list-table:: Results of ``make model`` (rumur 2025.02.02, four threads)
    :header-rows: 1
@@ -29,20 +32,24 @@ not finish in time. Logs and traces are written to ``build/model``.
    * - messages
      - 2,127,700
      - 8,702,261
-     - 128 to 134 s
-   * - bank pipeline
-     - fails the verdict bound (P7) after 244,709 to 1,029,995
-     - 1,109,178 to 5,431,342
-     - 5 to 27 s
+     - 134 s
+   * - bank pipeline, with ages
+     - 3,056,594
+     - 21,864,636
+     - 87 s
+   * - bank pipeline, liveness
+     - 772,692
+     - 5,669,508
+     - 107 s
+   * - bank pipeline, frozen RTL's scheduler
+     - bound broken (P7) after 656,867
+     - 3,409,812
+     - 13 s
 
-The times are those of runs on the build machine under load. Most of the
-message model's run is the liveness check, which rumur makes on one thread
-after the search (the search alone takes 19 s). The bank pipeline model
-follows the scheduler of the frozen RTL, which breaks the verdict bound (P7),
-so ``make model`` fails on it. ``make model-bank_pipeline-old`` runs the same
-checker and passes only when the bound invariant is the check that fails. It
-was seen to fail on a copy of the model with a bound of 40 cycles, which ran
-into its time limit.
+The times are those of one run of ``make model`` on the build machine under
+the load of other jobs. Most of the message model's run and of the
+liveness run is the liveness check, which rumur makes on one thread after the
+search.
 
 Message model
 -------------
@@ -125,9 +132,9 @@ Bank pipeline model
 -------------------
 
 One rule is one core cycle, with the inputs of that cycle as its parameters.
-The model holds the lane and PI queues, the walk requests, the bank stages,
-the count/flag table with a partial value, the tag ends and the tracker's
-completion decision.
+The model holds the lane updates on offer, the PI queue, the walk requests,
+the bank stages, the count/flag table with a partial value, the tag ends and
+the tracker's completion decision.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -143,16 +150,20 @@ completion decision.
        XORed into a partial value
    * - Tags
      - one data tag (windows in order) and one metadata tag a command
-   * - Lane queue, PI queue, walk requests
-     - 1 update, 2 updates (one beat of two PIs), 2 of each walk
+   * - Lane updates, PI queue, walk requests
+     - a fresh offer and one waiting update, 2 updates (one beat of two PIs),
+       2 of each walk
 
-A cycle issues the lane update, then the first PI, then the second PI of the
-same beat when no lane update issued, then a walk step, at most two and to
-different banks. Submission and error walks take turns. An update that meets a
-bank in its write cycle merges when both are lane or PI updates of one slot and
-waits otherwise, and walk steps never merge. A bank writes in the cycle after
-its read, together with the update merged into it, and every write makes the
-completion decision.
+The scheduler grants an aged lane update first, then the first PI, then the
+second PI of the same beat when no lane update issued, then a fresh lane
+update when the first PI did not issue, then a walk step while no PI is
+offered, at most two and to different banks. A lane update is fresh in the
+cycle in which it is first offered and aged after that, and an aged update
+hides a fresh one behind it. Submission and error walks take turns. An update
+that meets a bank in its write cycle merges when both are lane or PI updates
+of one slot and waits otherwise, and walk steps never merge. A bank writes in
+the cycle after its read, together with the update merged into it, and every
+write makes the completion decision.
 
 In the specification's terms the issue of a model cycle is the scheduler's
 decision at S, the write of an update that was read is at S + 2 and a merged
@@ -167,19 +178,20 @@ submitted between cycles into free slots and reused without limit.
 An update reaches the scheduler a fixed time after the FIFO read of its beat,
 and the write buffer keeps for each sector slot its age, the cycles since the
 later of the FIFO reads of the sector's last window and of its PI. The lane
-offers an update at most every other cycle, because one lane takes a beat
-every two cycles. The unpacker takes a metadata beat at most every other
-cycle, because a metadata beat holds the beat register for two. The data and
-PI sources are otherwise free of each other.
+offers an update at most every other cycle, and the unpacker takes a metadata
+beat at most every other cycle, because every beat is read into an empty beat
+register. Apart from that the data and PI sources are free of each other, so
+the model leaves out the rule that reads a metadata beat only while few
+enough beats are in the lanes, and allows every order of lane updates and
+beats of up to two PIs.
 
 .. list-table:: Arrival and verdict times
    :header-rows: 1
 
    * - Event
      - Cycles after the FIFO read
-   * - lane update at the scheduler
-     - 11, or 12 for a beat read in the cycle in which the lane took the beat
-       before it, which then waits a cycle in the beat register
+   * - lane update offered to the scheduler
+     - 10
    * - PIs of a beat at the scheduler
      - 3
    * - verdict
@@ -189,8 +201,14 @@ A verdict leaves three cycles after the model cycle that makes its write: at
 S + 4 for an update read at decision S, which the model writes in the next
 cycle, and at S + 3 for a merged update, which it writes in the cycle of its
 decision. A sector is therefore late when its age reaches 14 before its
-write. Ages stop at 12 until all of the sector has arrived, because no
-arrival is older than that, and at 14 after it.
+write. Ages stop at the oldest arrival (10) until all of the sector has
+arrived, and at 14 after it.
+
+The constant ``OLD_ARBITRATION`` gives the frozen RTL's scheduler instead:
+the lane update first, then the first PI, then the second PI of the same beat
+when no lane update issued, then a walk step. Its lane update arrives 11
+cycles after the FIFO read, or 12 when the beat was read in the cycle in which
+the lane took the beat before it and waited a cycle in the beat register.
 
 .. list-table:: Checks of the bank pipeline model
    :header-rows: 1
@@ -215,12 +233,24 @@ arrival is older than that, and at 14 after it.
    * - Verdict bound
      - A sector whose last window and PI have both reached the scheduler is
        never older than 13 cycles while it waits for its write.
+   * - Hold register
+     - No lane update is left over behind another at the end of a cycle, so
+       the lanes' output and one hold register are enough. The frozen RTL's
+       scheduler leaves no lane update waiting when the next arrives.
    * - Deadlock
      - From every state a state is reachable with no active command and an
        empty pipeline (rumur liveness property).
 
-The lane queue holds one update and overflows when a second would wait
-behind it, which is checked rather than prevented.
+The ages change no transition, so the bound and the liveness property are
+checked in two runs. ``make model-bank_pipeline`` checks every invariant with
+the ages (``TIMED`` set), and ``make model-bank_pipeline-live`` checks every
+invariant and the liveness property without them. ``make
+model-bank_pipeline-old`` builds the model with ``OLD_ARBITRATION`` set and
+passes only when the bound invariant is the check that fails. The model
+reaches a sector that is written at age 13, so the bound of 16 cycles is
+met with no cycle to spare: a last window is offered fresh in the cycle in
+which a PI of another slot of its bank arrives, yields to it, and then waits
+a cycle for the PI's write.
 
 This model needs no stop flag, because no input can empty a stuck queue or
 bank, and every verdict checks the slot's contents, so an injected error
@@ -234,7 +264,9 @@ by step. P1 to P4 come from the message model and P5 to P8 from the bank
 pipeline model. P1 to P3 were found by letting the environment do what the
 interface did not yet forbid, and the model now follows the rule decided for
 each. P4 to P6 were found under earlier completion and tag end rules, and
-the models now follow the rules that replaced them. The design review table
+the models now follow the rules that replaced them. P7 and P8 were found on
+the frozen RTL's scheduler, which the bank pipeline model keeps under
+``OLD_ARBITRATION``, and the new scheduler passes where they failed. The design review table
 carries each finding with the bench run that covers it.
 
 P1, core reset between an allocation and its read
@@ -364,7 +396,7 @@ P7, a last data window behind a PI write of its bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trace is the shortest, from ``make model-bank_pipeline-old MODEL_THREADS=1
-MODEL_DIR=build/model-1`` (16 steps, 2,728,154 states searched in 220 s).
+MODEL_DIR=build/model-1`` (16 steps, 2,682,860 states searched in 250 s).
 Cycles are counted from the first model cycle, and each FIFO read is the
 arrival less its fixed time.
 
@@ -404,12 +436,13 @@ P8, a PI behind a data stream into its bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two windows a sector are too few for a stream to hold a PI past the bound.
-A copy of the model without the beat register's wait found no late verdict
-in a full search of its states (about 4.6 million), and its liveness check
-was stopped at the time limit. The trace below comes from a copy of
-the model with five windows a sector and no wait in the beat register, on
-four threads (27 steps, 3,590,614 states searched in 73 s). Slots 1 and 3
-are both in bank 1, and cycles and FIFO reads are counted as in P7.
+Both runs below used copies of the model of commit e1d9159, which has the
+frozen RTL's scheduler alone, with the beat register's wait taken out. With
+two windows a sector the search found no late verdict in its states (about
+4.6 million), and its liveness check was stopped at the time limit. With five
+windows a sector it found the trace below, on four threads (27 steps,
+3,590,614 states searched in 73 s). Slots 1 and 3 are both in bank 1, and
+cycles and FIFO reads are counted as in P7.
 
 #. Command 1 owns slot 3 and command 0 owns slot 1. The data beats of slot 3
    are read in cycles -4, -1, 2, 4 and 6, and each of its lane updates takes
@@ -477,7 +510,8 @@ Checks seen to fail
 Each check was seen to fail on a copy of a model with one rule changed. The
 ``make model`` recipe was seen to fail on a copy of the message model without
 the wait for the submission walk, and on the bank pipeline model with a limit
-of 5 s.
+of 5 s. ``make model-bank_pipeline-old`` was seen to fail on a copy with a
+bound of 40 cycles, which ran into a limit of 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +573,18 @@ of 5 s.
    * - bank pipeline
      - completion on the sector count alone (P6)
      - command complete while an update of it is still in the pipeline
+   * - bank pipeline
+     - the frozen RTL's scheduler and beat register (P7)
+     - verdict bound
+   * - bank pipeline
+     - lane update offered 11 cycles after its FIFO read
+     - verdict bound
+   * - bank pipeline
+     - PIs granted ahead of an aged lane update
+     - lane update behind a full hold register
+   * - bank pipeline
+     - lane updates offered in consecutive cycles
+     - lane update behind a full hold register
 
 What the models leave out
 -------------------------
@@ -563,11 +609,22 @@ pass looks up its tag. The model cannot show this. The host_reset run covers it
 with takes timed against the fall of ``tag_ready`` on tags 0 to 3.
 
 The bank pipeline model has two banks in place of four and two windows a
-sector in place of 8 or 64, so a data stream holds a bank for four cycles at
-most. It has one data tag and one metadata tag a command with windows in
-order, no CRC or guard values, no tag checks or context reads and no credit
-loop. A metadata beat carries at most two PIs, so the later pairs of a full
-beat, which wait in the unpacker, are left out. Data and metadata beats are
-read from the FIFO independently of each other, each source only spaced as
-given above, so the model allows some orders that the shared beat register
-does not.
+sector in place of 8 or 64, so a stream into one bank is four lane updates
+long at most, two for each of the bank's slots. It has one data tag and one
+metadata tag a command with windows in order, no CRC or guard values and no
+tag checks or context reads. ``LANES`` is 1.
+
+A metadata beat carries at most two PIs. The unpacker therefore never holds
+an older beat with six PIs left beside a full beat of eight, which is the
+case that the specification's PI-last derivation stacks, and the table of
+beats allowed in the lanes at a metadata beat's FIFO read is left out with
+it. In its place lane updates and metadata beats come in any order, which
+that table only narrows, so the model shows the bound for every order of
+beats of up to two PIs. For fuller beats the bound rests on the derivation
+under "Latency" and on the testbench. Data and metadata beats also share the
+beat register in the RTL but not in the model, which again only adds orders.
+
+At this size two rules of the new scheduler make no difference to any check.
+A copy in which a fresh lane update goes before the PIs passes, and so does
+a copy in which walk steps issue beside PIs. Both rules matter for the full
+beats that the model leaves out.
