@@ -9,7 +9,7 @@ const
   BANK_COUNT: 2;
   SLOT_COUNT: 4;
   COMMAND_COUNT: 2;
-  PI_DEPTH: 2;
+  PI_DEPTH: 4;
   WALK_DEPTH: 2;
   ISSUE_SLOTS: 2;
   WINDOWS: 2;
@@ -54,11 +54,12 @@ type
     ends: boolean;
     failed: boolean;
     paired: boolean;
+    closes: boolean;
   end;
 
   Queue: record
-    count: 0..2;
-    entry: array [0..1] of Op;
+    count: 0..PI_DEPTH;
+    entry: array [0..PI_DEPTH - 1] of Op;
   end;
 
   -- a bank in its write cycle holds the op read in the cycle before, and at most one merged op
@@ -158,15 +159,17 @@ end;
 -- queues
 procedure push(var q: Queue; o: Op);
 begin
-  assert q.count < 2 "queue overflow";
+  assert q.count < PI_DEPTH "queue overflow";
   q.entry[q.count] := o;
   q.count := q.count + 1;
 end;
 
 procedure pop(var q: Queue);
 begin
-  if q.count = 2 then
-    q.entry[0] := q.entry[1];
+  for i: 0..PI_DEPTH - 2 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    end;
   end;
   q.count := q.count - 1;
   undefine q.entry[q.count];
@@ -364,6 +367,19 @@ begin
   return source[c].active & marked(c) & !source[c].data_done;
 end;
 
+-- the unpacker takes a beat while it holds at most one other
+function pi_beats(): 0..PI_DEPTH;
+var n: 0..PI_DEPTH;
+begin
+  n := 0;
+  for i: 0..PI_DEPTH - 1 do
+    if i < pi_queue.count then
+      if pi_queue.entry[i].closes then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 function pi_input_allowed(input: PiInput; c: Command): boolean;
 begin
   if input != pi_idle & pi_gap = 0 then return false; end;
@@ -371,10 +387,10 @@ begin
   case pi_idle:
     return true;
   case pi_one, pi_error:
-    return source[c].active & marked(c) & !source[c].pi_done & pi_queue.count < PI_DEPTH;
+    return source[c].active & marked(c) & !source[c].pi_done & pi_beats() <= 1;
   case pi_two:
     return source[c].active & marked(c) & !source[c].pi_done
-      & source[c].pi_sent + 2 <= tracker[c].sectors & pi_queue.count = 0;
+      & source[c].pi_sent + 2 <= tracker[c].sectors & pi_beats() <= 1;
   end;
 end;
 
@@ -444,6 +460,7 @@ begin
   o.metadata := true;
   o.failed := false;
   o.paired := paired;
+  o.closes := !paired;
   o.ends := i + 1 = tracker[c].sectors;
   push(pi_queue, o);
 
@@ -466,6 +483,7 @@ begin
   o.ends := true;
   o.failed := true;
   o.paired := false;
+  o.closes := true;
   if metadata then
     push(pi_queue, o);
     source[c].pi_done := true;
@@ -563,7 +581,7 @@ end;
 
 function traces(c: Command): boolean;
 begin
-  for i: 0..1 do
+  for i: 0..PI_DEPTH - 1 do
     if i < lane_queue.count then
       if lane_queue.entry[i].command = c then return true; end;
     end;
