@@ -32,22 +32,23 @@ written to ``build/model``.
    * - messages
      - 2,127,700
      - 8,702,261
-     - 134 s
+     - 127 s
    * - bank pipeline, with ages
-     - 3,056,594
-     - 21,864,636
-     - 87 s
+     - 3,138,266
+     - 22,410,240
+     - 84 s
    * - bank pipeline, liveness
-     - 772,692
-     - 5,669,508
-     - 107 s
+     - 795,264
+     - 5,830,376
+     - 116 s
    * - bank pipeline, frozen RTL's scheduler
-     - bound broken (P7) after 656,867
-     - 3,409,812
-     - 13 s
+     - bound broken (P7) after 194,984
+     - 919,036
+     - 4 s
 
-The times are those of one run of ``make model`` on the build machine under
-the load of other jobs. Most of the message model's run and of the
+The figures are those of one run of ``make model`` on the build machine
+under the load of other jobs. The frozen RTL's run stops at its first error,
+which the four threads reach after a different number of states in each run. Most of the message model's run and of the
 liveness run is the liveness check, which rumur makes on one thread after the
 search.
 
@@ -151,8 +152,8 @@ the tracker's completion decision.
    * - Tags
      - one data tag (windows in order) and one metadata tag a command
    * - Lane updates, PI queue, walk requests
-     - a fresh offer and one waiting update, 2 updates (one beat of two PIs),
-       2 of each walk
+     - a fresh offer and one waiting update, 4 PIs (two beats of one or two
+       PIs), 2 of each walk
 
 The scheduler grants an aged lane update first, then the first PI, then the
 second PI of the same beat when no lane update issued, then a fresh lane
@@ -180,7 +181,7 @@ and the write buffer keeps for each sector slot its age, the cycles since the
 later of the FIFO reads of the sector's last window and of its PI. The lane
 offers an update at most every other cycle, and the unpacker takes a metadata
 beat at most every other cycle, because every beat is read into an empty beat
-register. Apart from that the data and PI sources are free of each other, so
+register, and only while it holds at most one other beat. Apart from that the data and PI sources are free of each other, so
 the model leaves out the rule that reads a metadata beat only while few
 enough beats are in the lanes, and allows every order of lane updates and
 beats of up to two PIs.
@@ -396,7 +397,7 @@ P7, a last data window behind a PI write of its bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trace is the shortest, from ``make model-bank_pipeline-old MODEL_THREADS=1
-MODEL_DIR=build/model-1`` (16 steps, 2,682,860 states searched in 250 s).
+MODEL_DIR=build/model-1`` (16 steps, 2,838,960 states searched in 226 s).
 Cycles are counted from the first model cycle, and each FIFO read is the
 arrival less its fixed time.
 
@@ -612,7 +613,9 @@ The bank pipeline model has two banks in place of four and two windows a
 sector in place of 8 or 64, so a stream into one bank is four lane updates
 long at most, two for each of the bank's slots. It has one data tag and one
 metadata tag a command with windows in order, no CRC or guard values and no
-tag checks or context reads. ``LANES`` is 1.
+tag checks or context reads. ``LANES`` is 1. With two banks a pair of PIs
+takes both, so a pair that follows it waits for their writes, which four
+banks avoid. This only adds waits.
 
 A metadata beat carries at most two PIs. The unpacker therefore never holds
 an older beat with six PIs left beside a full beat of eight, which is the
@@ -624,6 +627,8 @@ beats of up to two PIs. For fuller beats the bound rests on the derivation
 under "Latency" and on the testbench. Data and metadata beats also share the
 beat register in the RTL but not in the model, which again only adds orders.
 
+That a lane update in the hold register is granted in its next cycle, which
+the RTL asserts, is checked only through the hold register and the bound.
 At this size two rules of the new scheduler make no difference to any check.
 A copy in which a fresh lane update goes before the PIs passes, and so does
 a copy in which walk steps issue beside PIs. Both rules matter for the full
