@@ -179,12 +179,13 @@ submitted between cycles into free slots and reused without limit.
 An update reaches the scheduler a fixed time after the FIFO read of its beat,
 and the write buffer keeps for each sector slot its age, the cycles since the
 later of the FIFO reads of the sector's last window and of its PI. The lane
-offers an update at most every other cycle, and the unpacker takes a metadata
-beat at most every other cycle, because every beat is read into an empty beat
-register, and only while it holds at most one other beat. Apart from that the data and PI sources are free of each other, so
-the model leaves out the rule that reads a metadata beat only while few
-enough beats are in the lanes, and allows every order of lane updates and
-beats of up to two PIs.
+offers an update at most every other cycle, and metadata beats reach the
+unpacker at most every other cycle, because every beat is read into an empty
+beat register. The unpacker takes a beat only while it holds at most one
+other. Apart from that the data and PI sources are free of each other, so the
+model leaves out the rule that reads a metadata beat only while few enough
+beats are in the lanes, and allows every order of lane updates and beats of
+up to two PIs.
 
 .. list-table:: Arrival and verdict times
    :header-rows: 1
@@ -247,11 +248,14 @@ checked in two runs. ``make model-bank_pipeline`` checks every invariant with
 the ages (``TIMED`` set), and ``make model-bank_pipeline-live`` checks every
 invariant and the liveness property without them. ``make
 model-bank_pipeline-old`` builds the model with ``OLD_ARBITRATION`` set and
-passes only when the bound invariant is the check that fails. The model
-reaches a sector that is written at age 13, so the bound of 16 cycles is
-met with no cycle to spare: a last window is offered fresh in the cycle in
-which a PI of another slot of its bank arrives, yields to it, and then waits
-a cycle for the PI's write.
+passes only when the bound invariant is the check that fails.
+
+The bound is met with no cycle to spare. A copy of the model with an added
+invariant that no sector reaches age 13 before its write failed after
+139,993 states. In its trace a last window is offered fresh in the cycle in
+which a PI of another slot of its bank arrives, yields to it, waits a cycle
+for the PI's write and issues two cycles after its offer, so its verdict
+leaves 16 cycles after its FIFO read.
 
 This model needs no stop flag, because no input can empty a stuck queue or
 bank, and every verdict checks the slot's contents, so an injected error
@@ -584,6 +588,9 @@ bound of 40 cycles, which ran into a limit of 30 s.
      - PIs granted ahead of an aged lane update
      - lane update behind a full hold register
    * - bank pipeline
+     - fresh lane update granted ahead of the PIs
+     - verdict bound
+   * - bank pipeline
      - lane updates offered in consecutive cycles
      - lane update behind a full hold register
 
@@ -629,7 +636,6 @@ beat register in the RTL but not in the model, which again only adds orders.
 
 That a lane update in the hold register is granted in its next cycle, which
 the RTL asserts, is checked only through the hold register and the bound.
-At this size two rules of the new scheduler make no difference to any check.
-A copy in which a fresh lane update goes before the PIs passes, and so does
-a copy in which walk steps issue beside PIs. Both rules matter for the full
-beats that the model leaves out.
+At this size the rule that walk steps wait while a PI is offered makes no
+difference to any check, because a copy in which walk steps issue beside PIs
+passes. The rule matters for the full beats that the model leaves out.
