@@ -271,8 +271,8 @@ interface did not yet forbid, and the model now follows the rule decided for
 each. P4 to P6 were found under earlier completion and tag end rules, and
 the models now follow the rules that replaced them. P7 and P8 were found on
 the frozen RTL's scheduler, which the bank pipeline model keeps under
-``OLD_ARBITRATION``, and the new scheduler passes where they failed. The design review table
-carries each finding with the bench run that covers it.
+``OLD_ARBITRATION``. The design review table carries each finding with the
+bench run that covers it.
 
 P1, core reset between an allocation and its read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -638,4 +638,5 @@ That a lane update in the hold register is granted in its next cycle, which
 the RTL asserts, is checked only through the hold register and the bound.
 At this size the rule that walk steps wait while a PI is offered makes no
 difference to any check, because a copy in which walk steps issue beside PIs
-passes. The rule matters for the full beats that the model leaves out.
+passes. The specification's PI-last derivation counts on it for the full
+beats that the model leaves out.
