@@ -17,7 +17,10 @@ Running the models
 --deadlock-detection stuck``), compiles the checker with ``cc -O2 -mcx16`` and
 runs it with a limit of 300 s (``MODEL_SECONDS``). The target fails when a
 checker reports an error, a deadlock or a liveness violation, and when it does
-not finish in time. Logs and traces are written to ``build/model``.
+not finish in time. The bank pipeline model runs three times, with ages for
+the verdict bound, without them for the liveness property, and with the
+frozen RTL's scheduler, which must break the bound. Logs and traces are
+written to ``build/model``.
 
 .. list-table:: Results of ``make model`` (rumur 2025.02.02, four threads)
    :header-rows: 1
@@ -29,15 +32,25 @@ not finish in time. Logs and traces are written to ``build/model``.
    * - messages
      - 2,127,700
      - 8,702,261
-     - 128 to 134 s
-   * - bank pipeline
-     - 538,883
-     - 4,329,460
-     - 73 to 86 s
+     - 127 s
+   * - bank pipeline, with ages
+     - 3,138,266
+     - 22,410,240
+     - 84 s
+   * - bank pipeline, liveness
+     - 795,264
+     - 5,830,376
+     - 116 s
+   * - bank pipeline, frozen RTL's scheduler
+     - bound broken (P7) after 194,984
+     - 919,036
+     - 4 s
 
-The times are those of two runs on the build machine under load. Most of
-each run is the liveness check, which rumur makes on one thread after the
-search (the search of the message model takes 19 s).
+The figures are those of one run of ``make model`` on the build machine
+under the load of other jobs. The frozen RTL's run stops at its first error,
+which the four threads reach after a different number of states in each run. Most of the message model's run and of the
+liveness run is the liveness check, which rumur makes on one thread after the
+search.
 
 Message model
 -------------
@@ -120,9 +133,9 @@ Bank pipeline model
 -------------------
 
 One rule is one core cycle, with the inputs of that cycle as its parameters.
-The model holds the lane and PI queues, the walk requests, the bank stages,
-the count/flag table with a partial value, the tag ends and the tracker's
-completion decision.
+The model holds the lane updates on offer, the PI queue, the walk requests,
+the bank stages, the count/flag table with a partial value, the tag ends and
+the tracker's completion decision.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -134,20 +147,24 @@ completion decision.
    * - Command slots
      - 2, of 1 or 2 sectors
    * - Data
-     - two windows a sector, of values 1 and 2, XORed into a 2-bit partial
-       value
+     - two windows a sector (``WINDOWS``), window *w* of value 2^\ *w*,
+       XORed into a partial value
    * - Tags
      - one data tag (windows in order) and one metadata tag a command
-   * - Lane queue, PI queue, walk requests
-     - 1 update, 2 updates (one beat of two PIs), 2 of each walk
+   * - Lane updates, PI queue, walk requests
+     - a fresh offer and one waiting update, 4 PIs (two beats of one or two
+       PIs), 2 of each walk
 
-A cycle issues the lane update, then the first PI, then the second PI of the
-same beat when no lane update issued, then a walk step, at most two and to
-different banks. Submission and error walks take turns. An update that meets a
-bank in its write cycle merges when both are lane or PI updates of one slot and
-waits otherwise, and walk steps never merge. A bank writes in the cycle after
-its read, together with the update merged into it, and every write makes the
-completion decision.
+The scheduler grants an aged lane update first, then the first PI, then the
+second PI of the same beat when no lane update issued, then a fresh lane
+update when the first PI did not issue, then a walk step while no PI is
+offered, at most two and to different banks. A lane update is fresh in the
+cycle in which it is first offered and aged after that, and an aged update
+hides a fresh one behind it. Submission and error walks take turns. An update
+that meets a bank in its write cycle merges when both are lane or PI updates
+of one slot and waits otherwise, and walk steps never merge. A bank writes in
+the cycle after its read, together with the update merged into it, and every
+write makes the completion decision.
 
 In the specification's terms the issue of a model cycle is the scheduler's
 decision at S, the write of an update that was read is at S + 2 and a merged
@@ -158,6 +175,42 @@ command have ended and one failed. It completes a command when its sectors and
 tags are zero and, after a failure, the last step of its error walk has been
 taken. Either tag can end in error in place of its next update. Commands are
 submitted between cycles into free slots and reused without limit.
+
+An update reaches the scheduler a fixed time after the FIFO read of its beat,
+and the write buffer keeps for each sector slot its age, the cycles since the
+later of the FIFO reads of the sector's last window and of its PI. The lane
+offers an update at most every other cycle, and metadata beats reach the
+unpacker at most every other cycle, because every beat is read into an empty
+beat register. The unpacker takes a beat only while it holds at most one
+other. Apart from that the data and PI sources are free of each other, so the
+model leaves out the rule that reads a metadata beat only while few enough
+beats are in the lanes, and allows every order of lane updates and beats of
+up to two PIs.
+
+.. list-table:: Arrival and verdict times
+   :header-rows: 1
+
+   * - Event
+     - Cycles after the FIFO read
+   * - lane update offered to the scheduler
+     - 10
+   * - PIs of a beat at the scheduler
+     - 3
+   * - verdict
+     - 3 after the model cycle of its write, at most 16
+
+A verdict leaves three cycles after the model cycle that makes its write: at
+S + 4 for an update read at decision S, which the model writes in the next
+cycle, and at S + 3 for a merged update, which it writes in the cycle of its
+decision. A sector is therefore late when its age reaches 14 before its
+write. Ages stop at the oldest arrival (10) until all of the sector has
+arrived, and at 14 after it.
+
+The constant ``OLD_ARBITRATION`` gives the frozen RTL's scheduler instead:
+the lane update first, then the first PI, then the second PI of the same beat
+when no lane update issued, then a walk step. Its lane update arrives 11
+cycles after the FIFO read, or 12 when the beat was read in the cycle in which
+the lane took the beat before it and waited a cycle in the beat register.
 
 .. list-table:: Checks of the bank pipeline model
    :header-rows: 1
@@ -179,9 +232,30 @@ submitted between cycles into free slots and reused without limit.
      - A command completes only with none of its updates or ends left in a
        queue, a bank or the end register. An error step gives a verdict only
        to a command with a failed tag.
+   * - Verdict bound
+     - A sector whose last window and PI have both reached the scheduler is
+       never older than 13 cycles while it waits for its write.
+   * - Hold register
+     - No lane update is left over behind another at the end of a cycle, so
+       the lanes' output and one hold register are enough. The frozen RTL's
+       scheduler leaves no lane update waiting when the next arrives.
    * - Deadlock
      - From every state a state is reachable with no active command and an
        empty pipeline (rumur liveness property).
+
+The ages change no transition, so the bound and the liveness property are
+checked in two runs. ``make model-bank_pipeline`` checks every invariant with
+the ages (``TIMED`` set), and ``make model-bank_pipeline-live`` checks every
+invariant and the liveness property without them. ``make
+model-bank_pipeline-old`` builds the model with ``OLD_ARBITRATION`` set and
+passes only when the bound invariant is the check that fails.
+
+The bound is met with no cycle to spare. A copy of the model with an added
+invariant that no sector reaches age 13 before its write failed after
+139,993 states. In its trace a last window is offered fresh in the cycle in
+which a PI of another slot of its bank arrives, yields to it, waits a cycle
+for the PI's write and issues two cycles after its offer, so its verdict
+leaves 16 cycles after its FIFO read.
 
 This model needs no stop flag, because no input can empty a stuck queue or
 bank, and every verdict checks the slot's contents, so an injected error
@@ -191,12 +265,14 @@ Findings
 --------
 
 Each finding below is a counterexample trace of one of the models, given step
-by step. P1 to P4 come from the message model and P5 and P6 from the bank
+by step. P1 to P4 come from the message model and P5 to P8 from the bank
 pipeline model. P1 to P3 were found by letting the environment do what the
 interface did not yet forbid, and the model now follows the rule decided for
 each. P4 to P6 were found under earlier completion and tag end rules, and
-the models now follow the rules that replaced them. The design review table
-carries each finding with the bench run that covers it.
+the models now follow the rules that replaced them. P7 and P8 were found on
+the frozen RTL's scheduler, which the bank pipeline model keeps under
+``OLD_ARBITRATION``. The design review table carries each finding with the
+bench run that covers it.
 
 P1, core reset between an allocation and its read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,6 +397,79 @@ the interface's "Normal operation" now say. The pi_order run, whose PIs stand
 straight before or after the data of their sectors, is where a data update can
 merge into the write of its slot's PI.
 
+P7, a last data window behind a PI write of its bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace is the shortest, from ``make model-bank_pipeline-old MODEL_THREADS=1
+MODEL_DIR=build/model-1`` (16 steps, 2,838,960 states searched in 226 s).
+Cycles are counted from the first model cycle, and each FIFO read is the
+arrival less its fixed time.
+
+#. Command 1 owns slot 0 (bank 0) and command 0 owns slots 1 and 2 (banks 1
+   and 0). The three marks issue in cycles 1 to 3, and the PI of slot 0 in
+   cycle 5.
+#. Data beats are read in cycles -2 (slot 0, window 0), 0 (slot 1, window 0)
+   and 1 (slot 0, window 1). The last was read in the cycle in which the lane
+   took the beat before it, so it waits a cycle in the beat register.
+#. A metadata beat with the PIs of slots 1 and 2 is read in cycle 9. At
+   decision 12 the PI of slot 1 merges into the lane write of slot 1, and the
+   PI of slot 2 reads bank 0.
+#. The last window of slot 0 reaches the scheduler at 13, 12 cycles after its
+   FIFO read, while bank 0 writes the PI of slot 2. It issues at 14 and its
+   verdict leaves at 18, 17 cycles after the FIFO read.
+
+Lines from the last three steps of the trace::
+
+    Rule "cycle", lane_input: lane_waited, lane_command: Command_1, pi_input: pi_idle, pi_command: Command_1 fired.
+    buffer[0].age:12
+    buffer[0].sent_windows:2
+    lane_queue.entry[0].slot:0
+    banks[0].op.kind:pi_op
+    banks[0].op.slot:2
+    Rule "cycle", lane_input: lane_idle, lane_command: Command_1, pi_input: pi_idle, pi_command: Command_1 fired.
+    buffer[0].age:13
+    Rule "cycle", lane_input: lane_idle, lane_command: Command_1, pi_input: pi_idle, pi_command: Command_1 fired.
+    buffer[0].age:14
+    banks[0].op.kind:data_op
+    banks[0].op.slot:0
+
+This is the 17-cycle case that the specification gives under "Latency". The
+runs on four threads find traces of the same kind, in which the bank is held
+by a PI or a mark step of another slot.
+
+P8, a PI behind a data stream into its bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two windows a sector are too few for a stream to hold a PI past the bound.
+Both runs below used copies of the model of commit e1d9159, which has the
+frozen RTL's scheduler alone, with the beat register's wait taken out. With
+two windows a sector the search found no late verdict in its states (about
+4.6 million), and its liveness check was stopped at the time limit. With five
+windows a sector it found the trace below, on four threads (27 steps,
+3,590,614 states searched in 73 s). Slots 1 and 3 are both in bank 1, and
+cycles and FIFO reads are counted as in P7.
+
+#. Command 1 owns slot 3 and command 0 owns slot 1. The data beats of slot 3
+   are read in cycles -4, -1, 2, 4 and 6, and each of its lane updates takes
+   bank 1 when it arrives or a cycle later.
+#. A metadata beat with the PI of slot 1 is read in cycle 9 and waits behind
+   the stream, because bank 1 is either writing slot 3 or taken by its next
+   lane update. It issues in cycle 19, after the stream has left the bank.
+#. A metadata beat with the PI of slot 3 is read in cycle 11 and waits in the
+   PI queue behind the PI of slot 1. The first two data beats of slot 1 are
+   read in cycles 10 and 12.
+#. From cycle 20 the PI of slot 3 heads the queue, and the lane updates of
+   slot 1 take bank 1 in every other cycle. At cycle 25, 14 cycles after
+   the FIFO read of its PI, slot 3 is still waiting for that PI to issue.
+   With the other three beats of slot 1 read every other cycle, the PI
+   would issue at cycle 31.
+
+With 4096-byte sectors the same order holds a PI for about 128 cycles, as the
+specification says under "Latency". A copy of the current model with five
+windows a sector, run with ages on four threads, found no late verdict in
+its 21,530,468 states (554 s, longer than ``make model`` allows, and without
+the liveness run), so the new scheduler keeps the bound in this order too.
+
 Decisions
 ---------
 
@@ -369,7 +518,8 @@ Checks seen to fail
 Each check was seen to fail on a copy of a model with one rule changed. The
 ``make model`` recipe was seen to fail on a copy of the message model without
 the wait for the submission walk, and on the bank pipeline model with a limit
-of 5 s.
+of 5 s. ``make model-bank_pipeline-old`` was seen to fail on a copy with a
+bound of 40 cycles, which ran into a limit of 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +581,21 @@ of 5 s.
    * - bank pipeline
      - completion on the sector count alone (P6)
      - command complete while an update of it is still in the pipeline
+   * - bank pipeline
+     - the frozen RTL's scheduler and beat register (P7)
+     - verdict bound
+   * - bank pipeline
+     - lane update offered 11 cycles after its FIFO read
+     - verdict bound
+   * - bank pipeline
+     - PIs granted ahead of an aged lane update
+     - lane update behind a full hold register
+   * - bank pipeline
+     - fresh lane update granted ahead of the PIs
+     - verdict bound
+   * - bank pipeline
+     - lane updates offered in consecutive cycles
+     - lane update behind a full hold register
 
 What the models leave out
 -------------------------
@@ -454,8 +619,27 @@ last cycle that ``tag_ready`` is high must reach the per-tag bits before that
 pass looks up its tag. The model cannot show this. The host_reset run covers it
 with takes timed against the fall of ``tag_ready`` on tags 0 to 3.
 
-The bank pipeline model has two banks in place of four, one data tag and one
-metadata tag a command with windows in order, no CRC or guard values, no tag
-checks or context reads, no credit loop and no latency bound. Its lane
-queue holds one update, where the RTL's holds sixteen and can schedule an
-update in the cycle it arrives.
+The bank pipeline model has two banks in place of four and two windows a
+sector in place of 8 or 64, so a stream into one bank is four lane updates
+long at most, two for each of the bank's slots. It has one data tag and one
+metadata tag a command with windows in order, no CRC or guard values and no
+tag checks or context reads. ``LANES`` is 1. With two banks a pair of PIs
+takes both, so a pair that follows it waits for their writes, which four
+banks avoid. This only adds waits.
+
+A metadata beat carries at most two PIs. The unpacker therefore never holds
+an older beat with six PIs left beside a full beat of eight, which is the
+case that the specification's PI-last derivation stacks, and the table of
+beats allowed in the lanes at a metadata beat's FIFO read is left out with
+it. In its place lane updates and metadata beats come in any order, which
+that table only narrows, so the model shows the bound for every order of
+beats of up to two PIs. For fuller beats the bound rests on the derivation
+under "Latency" and on the testbench. Data and metadata beats also share the
+beat register in the RTL but not in the model, which again only adds orders.
+
+That a lane update in the hold register is granted in its next cycle, which
+the RTL asserts, is checked only through the hold register and the bound.
+At this size the rule that walk steps wait while a PI is offered makes no
+difference to any check, because a copy in which walk steps issue beside PIs
+passes. The specification's PI-last derivation counts on it for the full
+beats that the model leaves out.

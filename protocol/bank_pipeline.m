@@ -1,12 +1,27 @@
--- sizes
+-- the frozen RTL's fixed-priority scheduler and beat register in place of the aged lane grant
 const
+  OLD_ARBITRATION: false;
+
+  -- ages change no transition, so one run checks the bound with them and another the liveness without
+  TIMED: true;
+
+-- sizes
   BANK_COUNT: 2;
   SLOT_COUNT: 4;
   COMMAND_COUNT: 2;
-  LANE_DEPTH: 1;
-  PI_DEPTH: 2;
+  PI_DEPTH: 4;
   WALK_DEPTH: 2;
   ISSUE_SLOTS: 2;
+  WINDOWS: 2;
+
+  -- cycles from a FIFO read to the first decision, and from the cycle of a write to its verdict
+  DATA_AGE: OLD_ARBITRATION ? 11 : 10;
+  OLDEST_ARRIVAL: OLD_ARBITRATION ? DATA_AGE + 1 : DATA_AGE;
+  PI_AGE: 3;
+  VERDICT_DELAY: 3;
+  BOUND: 16;
+  LATE_AGE: BOUND - VERDICT_DELAY + 1;
+  LANE_GAP_TOP: OLD_ARBITRATION ? 2 : 1;
 
 type
   Command: scalarset(COMMAND_COUNT);
@@ -15,15 +30,19 @@ type
   SectorCount: 1..2;
   SectorIndex: 0..1;
 
-  -- two data windows a sector, window w adds 2^w to the partial value
-  Partial: 0..3;
-  WindowCount: 0..2;
-  DataIndex: 0..3;
+  -- window w of a sector adds 2^w to the partial value
+  Partial: 0..(1 << WINDOWS) - 1;
+  WindowCount: 0..WINDOWS;
+  DataIndex: 0..2 * WINDOWS - 1;
+  DataCount: 0..2 * WINDOWS;
+  Age: 0..LATE_AGE;
+  LaneGap: 0..LANE_GAP_TOP;
+  PiGap: 0..1;
   IssueIndex: 0..ISSUE_SLOTS - 1;
   IssueCount: 0..ISSUE_SLOTS;
 
   OpKind: enum { data_op, pi_op, end_op, mark_op, error_op };
-  LaneInput: enum { lane_idle, lane_data, lane_error };
+  LaneInput: enum { lane_idle, lane_data, lane_waited, lane_error };
   PiInput: enum { pi_idle, pi_one, pi_two, pi_error };
 
   Op: record
@@ -35,11 +54,12 @@ type
     ends: boolean;
     failed: boolean;
     paired: boolean;
+    closes: boolean;
   end;
 
   Queue: record
-    count: 0..2;
-    entry: array [0..1] of Op;
+    count: 0..PI_DEPTH;
+    entry: array [0..PI_DEPTH - 1] of Op;
   end;
 
   -- a bank in its write cycle holds the op read in the cycle before, and at most one merged op
@@ -71,7 +91,7 @@ type
   TagState: record
     ended: boolean;
     failed: boolean;
-    outstanding: 0..4;
+    outstanding: DataCount;
   end;
 
   Tracker: record
@@ -88,7 +108,7 @@ type
   -- write buffer and the reads that feed the queues
   Source: record
     active: boolean;
-    data_sent: 0..4;
+    data_sent: DataCount;
     pi_sent: 0..2;
     data_done: boolean;
     pi_done: boolean;
@@ -100,6 +120,8 @@ type
     sent_value: Partial;
     sent_windows: WindowCount;
     sent_pi: boolean;
+    timed: boolean;
+    age: Age;
   end;
 
 var
@@ -118,6 +140,9 @@ var
   banks: array [Bank] of BankStage;
   late_ends: array [IssueIndex] of Op;
   late_count: IssueCount;
+  lane_fresh: boolean;
+  lane_gap: LaneGap;
+  pi_gap: PiGap;
   slots: array [Slot] of SlotEntry;
   tracker: array [Command] of Tracker;
 
@@ -134,15 +159,17 @@ end;
 -- queues
 procedure push(var q: Queue; o: Op);
 begin
-  assert q.count < 2 "queue overflow";
+  assert q.count < PI_DEPTH "queue overflow";
   q.entry[q.count] := o;
   q.count := q.count + 1;
 end;
 
 procedure pop(var q: Queue);
 begin
-  if q.count = 2 then
-    q.entry[0] := q.entry[1];
+  for i: 0..PI_DEPTH - 2 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    end;
   end;
   q.count := q.count - 1;
   undefine q.entry[q.count];
@@ -184,7 +211,7 @@ begin
   assert slots[s].partial = buffer[s].sent_value & slots[s].windows = buffer[s].sent_windows
     "verdict on a partial value that is not the XOR of the slot's updates";
   assert slots[s].pi = buffer[s].sent_pi "verdict with a PI that was not applied exactly once";
-  assert fail | (slots[s].windows = 2 & slots[s].pi) "passing verdict on an incomplete slot";
+  assert fail | (slots[s].windows = WINDOWS & slots[s].pi) "passing verdict on an incomplete slot";
   undefine buffer[s];
   buffer[s].waiting := false;
 
@@ -200,7 +227,7 @@ begin
     s := o.slot;
     assert slots[s].awaiting & slots[s].owner = o.command "update for a slot not awaiting it";
     if o.kind = data_op then
-      assert slots[s].windows < 2 "third data window for a slot";
+      assert slots[s].windows < WINDOWS "data window beyond the sector";
       slots[s].partial := slots[s].partial ^ o.value;
       slots[s].windows := slots[s].windows + 1;
     else
@@ -229,7 +256,7 @@ end;
 -- completion decision
 procedure complete(s: Slot);
 begin
-  if slots[s].awaiting & slots[s].windows = 2 & slots[s].pi then
+  if slots[s].awaiting & slots[s].windows = WINDOWS & slots[s].pi then
     give_verdict(s, false);
   end;
 end;
@@ -272,6 +299,9 @@ begin
   end;
   undefine late_ends;
   late_count := 0;
+  lane_fresh := false;
+  lane_gap := LANE_GAP_TOP;
+  pi_gap := 1;
 end;
 
 -- command submission
@@ -294,6 +324,7 @@ ruleset c: Command; first: Slot; sectors: SectorCount do
         buffer[slot_of(first, i)].sent_value := 0;
         buffer[slot_of(first, i)].sent_windows := 0;
         buffer[slot_of(first, i)].sent_pi := false;
+        buffer[slot_of(first, i)].timed := false;
       end;
     end;
 
@@ -315,50 +346,99 @@ ruleset c: Command; first: Slot; sectors: SectorCount do
 end;
 
 -- inputs of one cycle
+function arrived(s: Slot): boolean;
+begin
+  return buffer[s].waiting & buffer[s].sent_windows = WINDOWS & buffer[s].sent_pi;
+end;
+
 function marked(c: Command): boolean;
 begin
   return tracker[c].active & tracker[c].marks_written = tracker[c].sectors;
 end;
 
+-- a gap counts the cycles since the source last offered, so zero means it offered in this cycle
 function lane_input_allowed(input: LaneInput; c: Command): boolean;
 begin
   if input = lane_idle then return true; end;
-  return source[c].active & marked(c) & !source[c].data_done & lane_queue.count < LANE_DEPTH;
+  if lane_gap = 0 then return false; end;
+
+  -- a beat that waited in the beat register follows the one before by exactly two cycles
+  if input = lane_waited & (!OLD_ARBITRATION | lane_gap != 1) then return false; end;
+  return source[c].active & marked(c) & !source[c].data_done;
+end;
+
+-- the unpacker takes a beat while it holds at most one other
+function pi_beats(): 0..PI_DEPTH;
+var n: 0..PI_DEPTH;
+begin
+  n := 0;
+  for i: 0..PI_DEPTH - 1 do
+    if i < pi_queue.count then
+      if pi_queue.entry[i].closes then n := n + 1; end;
+    end;
+  end;
+  return n;
 end;
 
 function pi_input_allowed(input: PiInput; c: Command): boolean;
 begin
+  if input != pi_idle & pi_gap = 0 then return false; end;
   switch input
   case pi_idle:
     return true;
   case pi_one, pi_error:
-    return source[c].active & marked(c) & !source[c].pi_done & pi_queue.count < PI_DEPTH;
+    return source[c].active & marked(c) & !source[c].pi_done & pi_beats() <= 1;
   case pi_two:
     return source[c].active & marked(c) & !source[c].pi_done
-      & source[c].pi_sent + 2 <= tracker[c].sectors & pi_queue.count = 0;
+      & source[c].pi_sent + 2 <= tracker[c].sectors & pi_beats() <= 1;
   end;
 end;
 
-procedure send_data(c: Command);
+-- the age of a sector counts from the latest FIFO read of its last window and its PI
+procedure time_arrival(s: Slot; age: Age);
+begin
+  if !TIMED then return; end;
+  if !buffer[s].timed then
+    buffer[s].age := age;
+  elsif age < buffer[s].age then
+    buffer[s].age := age;
+  end;
+  buffer[s].timed := true;
+end;
+
+procedure push_lane(o: Op);
+begin
+  if OLD_ARBITRATION then
+    assert lane_queue.count = 0 "lane queue overflow";
+  elsif lane_queue.count = 0 then
+    lane_fresh := true;
+  end;
+  push(lane_queue, o);
+end;
+
+procedure send_data(c: Command; age: Age);
 var o: Op;
     s: Slot;
     d: DataIndex;
 begin
   d := source[c].data_sent;
-  s := slot_of(tracker[c].first, d / 2);
+  s := slot_of(tracker[c].first, d / WINDOWS);
   undefine o;
   o.kind := data_op;
   o.slot := s;
   o.command := c;
   o.metadata := false;
-  o.value := 1 << (d % 2);
+  o.value := 1 << (d % WINDOWS);
   o.failed := false;
   o.paired := false;
-  o.ends := d + 1 = 2 * tracker[c].sectors;
-  push(lane_queue, o);
+  o.ends := d + 1 = WINDOWS * tracker[c].sectors;
+  push_lane(o);
 
   buffer[s].sent_value := buffer[s].sent_value ^ o.value;
   buffer[s].sent_windows := buffer[s].sent_windows + 1;
+  if buffer[s].sent_windows = WINDOWS then
+    time_arrival(s, age);
+  end;
   tracker[c].tag[false].outstanding := tracker[c].tag[false].outstanding + 1;
   source[c].data_sent := d + 1;
   if o.ends then
@@ -380,10 +460,12 @@ begin
   o.metadata := true;
   o.failed := false;
   o.paired := paired;
+  o.closes := !paired;
   o.ends := i + 1 = tracker[c].sectors;
   push(pi_queue, o);
 
   buffer[s].sent_pi := true;
+  time_arrival(s, PI_AGE);
   tracker[c].tag[true].outstanding := tracker[c].tag[true].outstanding + 1;
   source[c].pi_sent := i + 1;
   if o.ends then
@@ -401,11 +483,12 @@ begin
   o.ends := true;
   o.failed := true;
   o.paired := false;
+  o.closes := true;
   if metadata then
     push(pi_queue, o);
     source[c].pi_done := true;
   else
-    push(lane_queue, o);
+    push_lane(o);
     source[c].data_done := true;
   end;
 end;
@@ -498,7 +581,7 @@ end;
 
 function traces(c: Command): boolean;
 begin
-  for i: 0..1 do
+  for i: 0..PI_DEPTH - 1 do
     if i < lane_queue.count then
       if lane_queue.entry[i].command = c then return true; end;
     end;
@@ -529,6 +612,9 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
       end_count: 0..4;
       taken: boolean;
       lane_taken: boolean;
+      first_taken: boolean;
+      fresh: boolean;
+      pi_offered: boolean;
       pair: boolean;
       mark: boolean;
   begin
@@ -542,16 +628,19 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
     undefine ends;
     end_count := 0;
 
-    -- lane update, PIs of one beat, walk step
+    -- lane update, PIs of one beat, fresh lane update, walk step
     lane_taken := false;
-    if lane_queue.count > 0 then
+    first_taken := false;
+    fresh := lane_queue.count = 1 & lane_fresh;
+    pi_offered := pi_queue.count > 0;
+    if lane_queue.count > 0 & !fresh then
       try_issue(cycle, lane_queue.entry[0], lane_taken);
       if lane_taken then pop(lane_queue); end;
     end;
-    if pi_queue.count > 0 then
+    if pi_offered then
       pair := pi_queue.entry[0].paired & !lane_taken;
-      try_issue(cycle, pi_queue.entry[0], taken);
-      if taken then
+      try_issue(cycle, pi_queue.entry[0], first_taken);
+      if first_taken then
         pop(pi_queue);
         if pair then
           try_issue(cycle, pi_queue.entry[0], taken);
@@ -559,9 +648,13 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
         end;
       end;
     end;
+    if fresh & !first_taken then
+      try_issue(cycle, lane_queue.entry[0], lane_taken);
+      if lane_taken then pop(lane_queue); end;
+    end;
 
-    -- submission and error walks take turns
-    if mark_count > 0 | error_count > 0 then
+    -- submission and error walks take turns, and wait while a PI is offered
+    if (mark_count > 0 | error_count > 0) & (OLD_ARBITRATION | !pi_offered) then
       mark := mark_count > 0 & (error_count = 0 | !error_turn);
       try_issue(cycle, walk_op(mark), taken);
       if taken then
@@ -620,22 +713,57 @@ ruleset lane_input: LaneInput; lane_command: Command; pi_input: PiInput; pi_comm
       end;
     end;
 
+    -- a lane update left over is offered again from the lanes' output or the hold register, which holds one
+    if !OLD_ARBITRATION then
+      assert lane_queue.count <= 1 "lane update behind a full hold register";
+      lane_fresh := false;
+    end;
+
+    -- sector ages
+    for s: Slot do
+      if buffer[s].waiting & TIMED then
+        if buffer[s].timed & buffer[s].age < LATE_AGE then
+          -- until all of a sector has arrived, ages past the oldest arrival's behave alike, so they stop there
+          if arrived(s) | buffer[s].age < OLDEST_ARRIVAL then
+            buffer[s].age := buffer[s].age + 1;
+          end;
+        end;
+      end;
+    end;
+
     -- inputs for the next cycle
     switch lane_input
-    case lane_data: send_data(lane_command);
+    case lane_data: send_data(lane_command, DATA_AGE);
+    case lane_waited: send_data(lane_command, DATA_AGE + 1);
     case lane_error: send_error(lane_command, false);
     end;
+    if lane_input != lane_idle then
+      lane_gap := 0;
+    elsif lane_gap < LANE_GAP_TOP then
+      lane_gap := lane_gap + 1;
+    end;
+
     switch pi_input
     case pi_one: send_pi(pi_command, false);
     case pi_two: send_pi(pi_command, true); send_pi(pi_command, false);
     case pi_error: send_error(pi_command, true);
     end;
+    if pi_input != pi_idle then
+      pi_gap := 0;
+    else
+      pi_gap := 1;
+    end;
   end;
 end;
 
 -- properties
+invariant "a sector's verdict leaves within the bound after its last FIFO read"
+  TIMED -> forall s: Slot do
+    arrived(s) -> buffer[s].age < LATE_AGE
+  end;
+
 invariant "a complete slot never waits for its verdict"
-  forall s: Slot do !(slots[s].awaiting & slots[s].windows = 2 & slots[s].pi) end;
+  forall s: Slot do !(slots[s].awaiting & slots[s].windows = WINDOWS & slots[s].pi) end;
 
 invariant "a slot awaits a verdict only for the write buffer's command"
   forall s: Slot do
@@ -643,6 +771,6 @@ invariant "a slot awaits a verdict only for the write buffer's command"
   end;
 
 liveness "every slot gets its verdict and the pipeline drains"
-  forall c: Command do !tracker[c].active end
+  TIMED | forall c: Command do !tracker[c].active end
   & lane_queue.count = 0 & pi_queue.count = 0 & mark_count = 0 & error_count = 0
   & forall b: Bank do !banks[b].writing end & late_count = 0;
