@@ -5,11 +5,12 @@ Each row below is a fault shown by a concrete failing case, with its fix and
 the run that covers it. Rows R1 to R11 come from the review of the plan. Rows
 S1 to S5 are further cases, each settled in the Braeburn-PI interface. Rows P1
 to P6 come from the protocol models, whose traces are given step by step in
-the Braeburn-PI protocol models. A fault is high when it can give a wrong verdict
-or status, lose data or hang a port, and medium when it breaks an ordering
-rule within a margin of a few cycles or misses a rate, a timing budget or a
-layout target. Bench runs are named as in the Braeburn-PI
-verification.
+the Braeburn-PI protocol models. Rows from V1-1 on come from the review of the
+scheduling that bounds the verdict latency under bank contention. A fault is
+high when it can give a wrong verdict or status, lose data or hang a port, and
+medium when it breaks an ordering rule within a margin of a few cycles or
+misses a rate, a timing budget or a layout target. Bench runs are named as in
+the Braeburn-PI verification.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,18 @@ verification.
        (interface, "Normal operation", and specification, "Completion
        tracker").
      - pi_order
+   * - V1-1
+     - medium
+     - One-sector 512-byte writes with separate 8-byte PI arrive at line
+       rate, each command one data read of eight beats and one metadata read
+       of one beat. Each metadata beat waits at the head until the lanes are
+       quiet, so a command takes 27 core cycles while its nine beats arrive in
+       24.3. The FIFO gains about one entry a command and ``cpl_ready`` falls.
+       With k data beats for each metadata beat the core takes
+       (k + 1) / (2k + 11) beats a cycle, which is below the port's 0.370
+       for k of 11 or less. In a copy of the testbench with 200 such commands
+       added (not kept), ``cpl_ready`` was low in 136 of 1,936 host cycles
+       (29.75 GB/s), where the RTL before the change took the 1,800 beats in
+       1,800 cycles.
+     - open
+     - open
