@@ -43,7 +43,7 @@ $(RULES)/summary.txt: $(call stamp,rules,$(RULE_INPUTS) $(OUTLINE_FILE))
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 
-$(LAYOUT)/1_floorplan.odb: $(call stamp,floorplan,$(wildcard $(STAMPS)/synth $(SYNTH_NETLIST)) $(STAMPS)/rules $(SDC_FILES) \
+$(LAYOUT)/1_floorplan.odb: $(call stamp,floorplan,$(STAMPS)/synth $(STAMPS)/rules $(SDC_FILES) \
     $(OUTLINE_FILE) flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl) \
     $(RULES)/summary.txt | $(SYNTH_NETLIST)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)

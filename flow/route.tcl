@@ -38,7 +38,9 @@ proc instance_count {} {
 }
 global_route -start_incremental
 set count [instance_count]
-repair_timing -setup -skip_pin_swap
+# a margin of 20 ps, because the extracted wires later read about 8 ps from the global routes and sign-off
+# kept 31 ps on the layout before
+repair_timing -setup -skip_pin_swap -setup_margin 20
 set setup_cells [expr {[instance_count] - $count}]
 repair_timing -hold -hold_margin 2
 set hold_cells [expr {[instance_count] - $count - $setup_cells}]
