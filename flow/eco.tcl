@@ -40,13 +40,12 @@ write_spef $results/5_eco_routed.spef
 read_spef $results/5_eco_routed.spef
 report_slack "routed"
 
-# slew and load on the extracted wires, then hold with buffers that are few and local, and setup only
-# where it still fails
+# slew and load on the extracted wires, then hold with buffers that are few and local, and setup on the
+# paths within 30 ps of failing, because the global routes misjudge the detailed ones by that much
+# hold keeps a 6 ps margin here, since sign-off read hold 4 ps below this stage on the layout before
 repair_design -slew_margin 5
-repair_timing -hold -hold_margin 2
-if {[worst_slack -max -scene slow] < 0} {
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning
-}
+repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 30 -skip_pin_swap -skip_gate_cloning
 detailed_placement
 global_route -end_incremental
 set added [dict size [dict filter [instance_names] script {name -} {expr {![dict exists $before $name]}}]]
