@@ -5,8 +5,10 @@ Each row below is a fault shown by a concrete failing case, with its fix and
 the run that covers it. Rows R1 to R11 come from the review of the plan. Rows
 S1 to S5 are further cases, each settled in the Braeburn-PI interface. Rows P1
 to P6 come from the protocol models, whose traces are given step by step in
-the Braeburn-PI protocol models. Rows from V1-1 on come from the review of the
-scheduling that bounds the verdict latency under bank contention. A fault is
+the Braeburn-PI protocol models. Rows V1 to V9 are the findings of the review
+of the signed-off layout that led to the changes after the RTL freeze, and rows
+from V1-1 on come from the review of the scheduling that bounds the verdict
+latency under bank contention. A fault is
 high when it can give a wrong verdict or status, lose data or hang a port, and
 medium when it breaks an ordering rule within a margin of a few cycles or
 misses a rate, a timing budget or a layout target. Bench runs are named as in
@@ -219,6 +221,80 @@ the Braeburn-PI verification.
        (interface, "Normal operation", and specification, "Completion
        tracker").
      - pi_order
+   * - V1
+     - high
+     - A PI for slot 4 arrives while a 4 KiB data stream to slot 0 goes into
+       bank 0. The fixed priority gives the bank to every lane update, so the
+       PI waits until the stream leaves the bank. A data-last update that
+       meets the beat register's wait and a bank's write leaves 17 cycles
+       after its FIFO read, and with two lanes the last PI of a full metadata
+       beat read behind another leaves after more than 16.
+     - A beat is read only into an empty beat register, the lanes offer each
+       update a cycle early, an aged lane update goes before the PIs and a
+       fresh one yields to them, and metadata beats are admitted by the beats
+       in the lanes (V1-1). The specification derives 16 cycles for data-last
+       and PI-last sectors with one lane ("Latency"). The bank pipeline model
+       checks the bound as an invariant and fails it on the old scheduler.
+     - latency (cases ``stream_pi``, ``data_last_wait``, ``spec_worst``,
+       ``collide``), the RTL assertion in every run, ``make model``
+   * - V2
+     - medium
+     - With one lane the lane queue's 15 entries never held an update, and a
+       coverage exclusion hid them.
+     - The queue is one hold register, sized by the derivation of V1, and the
+       exclusion is gone.
+     - coverage
+   * - V3
+     - medium
+     - The clock trees came from the tree builder's defaults, and no document
+       derived their insertion delay or skew.
+     - The tree stage finds its sinks by query and builds each tree from its
+       pin with chosen cells, cluster size and wire length. The floorplan's
+       "Clocking" section derives the targets, and the clock report gives
+       insertion and skew by sink group.
+     - ``make clock-report``, sign-off ``clocks``
+   * - V4
+     - medium
+     - The flow added about 30,000 cells to the synthesized netlist, 4,577 of
+       them hold buffers.
+     - The growth is counted by stage and kind (run record "Cell growth in
+       the flow"). Setup repair works once on the final spread, the scan
+       enable tree has leaves of 32, and the causes left are named there.
+     - ``scripts/cell_growth.py`` on the final layout
+   * - V5
+     - low
+     - The clock tree stage spread the placement again, so placement's setup
+       repair worked on places that changed afterwards.
+     - Placement spreads with room for routes itself, and the tree stage no
+       longer moves cells.
+     - layout flow, global route overflow 0
+   * - V6
+     - low
+     - Both modes held ``scan_en`` by case analysis, so no timer checked that
+       the scan enable tree settles within a shift cycle.
+     - The shift mode times ``scan_en`` against the shift clocks with an input
+       delay of 2.0 ns.
+     - sign-off ``slack``, ``sdc``, ``constrained`` in mode shift
+   * - V7
+     - low
+     - Mutants of the status lookahead, the second PI's merge and the walk
+       bypass survived, because they only add cycles.
+     - The latency run checks the stated latencies at the ports.
+     - latency (cases ``pi_merge``, ``status_order``, ``walk_start``),
+       mutants
+   * - V8
+     - low
+     - The planned size of about 80,000 instances did not match the 113,215
+       synthesized cells of the frozen RTL.
+     - The specification's "Size" section gives the per-unit breakdown and
+       the corrected size.
+     - ``scripts/size_by_unit.py``
+   * - V9
+     - low
+     - The project's own checks were seen to fail once, by hand, and not
+       repeatably.
+     - Each own check has a sign-off fault that plants one bad input.
+     - sign-off ``faults``
    * - V1-1
      - medium
      - One-sector 512-byte writes with separate 8-byte PI arrive at line
@@ -232,5 +308,11 @@ the Braeburn-PI verification.
        added (not kept), ``cpl_ready`` was low in 136 of 1,936 host cycles
        (29.75 GB/s), where the RTL before the change took the 1,800 beats in
        1,800 cycles.
-     - open
-     - open
+     - A metadata beat no longer waits for quiet lanes. The tag map counts
+       the data beats handed to the lane in the nine cycles before the read
+       and admits the beat when that count, its own PIs and the PIs left in
+       the unpacker fit the table under "Ingress and tag map" of the
+       specification, whose rows keep the PI-last bound of "Latency".
+     - workload; the stream of the failing case at 32.00 GB/s in a scratch
+       copy of the testbench (specification, "Throughput and FIFO depth");
+       latency, case ``collide``

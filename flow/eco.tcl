@@ -52,6 +52,8 @@ set added [dict size [dict filter [instance_names] script {name -} {expr {![dict
 puts "eco: $added cells added"
 
 detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1
+source flow/trunk_layers.tcl
+reroute_trunks eco $results/5_eco_drc.rpt
 puts "eco: [detailed_route_num_drvs] routing violations left"
 write_stage 5_eco
 

@@ -90,7 +90,7 @@ LAYOUT_ENV += ROUTE_HOOK=$(ROUTE_HOOK)
 
 route: $(LAYOUT)/5_route.odb
 
-$(LAYOUT)/5_route.odb: $(call stamp,route,$(STAMPS)/cts flow/route.tcl $(ROUTE_HOOK)) $(LAYOUT)/4_cts.odb
+$(LAYOUT)/5_route.odb: $(call stamp,route,$(STAMPS)/cts flow/route.tcl flow/trunk_layers.tcl $(ROUTE_HOOK)) $(LAYOUT)/4_cts.odb
 	$(call run_stage,flow/route.tcl,5_route)
 	grep '^route:' $(LAYOUT)/5_route.log
 
@@ -100,7 +100,7 @@ LAYOUT_ENV += ROUTED_STAGE=$(ROUTED_STAGE)
 
 eco: $(LAYOUT)/5_eco.odb
 
-$(LAYOUT)/5_eco.odb: $(call stamp,eco,$(STAMPS)/route flow/eco.tcl) $(LAYOUT)/5_route.odb
+$(LAYOUT)/5_eco.odb: $(call stamp,eco,$(STAMPS)/route flow/eco.tcl flow/trunk_layers.tcl) $(LAYOUT)/5_route.odb
 	$(call run_stage,flow/eco.tcl,5_eco)
 	grep '^eco:' $(LAYOUT)/5_eco.log
 

@@ -53,70 +53,8 @@ puts "route: $setup_cells cells from setup repair, $hold_cells hold buffers"
 # detailed route
 detailed_route -output_drc $results/5_route_drc.rpt -verbose 1
 
-# trunks that the router tapered away from their pins: a wire without the rule, over a micron from the net's cells
-proc within_reach {box x y} {
-  set reach [[ord::get_db_block] getDbUnitsPerMicron]
-  expr {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach}
-}
-
-proc near_pins {net x y} {
-  foreach iterm [$net getITerms] {
-    if {[within_reach [[$iterm getInst] getBBox] $x $y]} {
-      return 1
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[within_reach [$bterm getBBox] $x $y]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc tapered_trunks {} {
-  set found {}
-  foreach name $::clock_trunks {
-    set net [[ord::get_db_block] findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ruled 1
-    set last {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-        set ruled 0
-        set last {}
-      } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-        set ruled 1
-      } elseif {$opcode == $odb::dbWireDecoder_POINT} {
-        set point [$decoder getPoint]
-        if {!$ruled && [llength $last] && (![near_pins $net {*}$last] || ![near_pins $net {*}$point])} {
-          lappend found $name
-          break
-        }
-        set last $point
-      } else {
-        set last {}
-      }
-    }
-    odb::delete_dbWireDecoder $decoder
-  }
-  return $found
-}
-
-# such trunks are routed again on their own, the rest of the wiring standing
-for {set round 1} {$round <= 2} {incr round} {
-  set tapered [tapered_trunks]
-  puts "route: [llength $tapered] clock trunks tapered away from their pins[expr {[llength $tapered] ? ": $tapered" : ""}]"
-  if {[llength $tapered] == 0} break
-  global_route -start_incremental
-  foreach name $tapered {
-    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $results/5_route_drc.rpt -verbose 1
-}
-
+# trunks that the router tapered or took off their layers are routed again
+source flow/trunk_layers.tcl
+reroute_trunks route $results/5_route_drc.rpt
 puts "route: [detailed_route_num_drvs] routing violations"
 write_stage 5_route

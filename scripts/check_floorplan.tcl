@@ -500,7 +500,7 @@ proc clock_root {flop} {
 }
 
 proc is_buffer {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 # scan inputs and scan_out ports that a net reaches, through buffers and inverters
