@@ -31,7 +31,7 @@ proc off_layer_trunks {} {
       if {$opcode != $odb::dbWireDecoder_POINT} continue
       set layer [[$decoder getLayer] getName]
       if {$layer in {M5 M6}} continue
-      if {$layer in {M2 M3 M4} && [near_pins $net {*}[$decoder getPoint]]} continue
+      if {$layer in {M1 M2 M3 M4} && [near_pins $net {*}[$decoder getPoint]]} continue
       lappend found $name
       break
     }
