@@ -111,6 +111,9 @@ foreach net [$block getNets] {
 }
 puts "cts: clock_trunk on $trunks nets, $leaves leaf nets"
 
+# scan hops between flops of one leaf, so that shift hold needs no padding
+source flow/scan_reorder.tcl
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
