@@ -99,8 +99,7 @@ Clock trees
 
 The placement is first spread again by the placer, starting from the placed
 database, with timing and room for routes at the same target density of 0.60
-(see Congestion below). The chains keep the order that the stitching gave
-them.
+(see Congestion below).
 
 The scan enable tree is then built again on the spread placement by
 ``flow/scan_enable_tree.tcl``, which the stitching also uses. It takes out
@@ -171,6 +170,24 @@ trunk nets route on M5 and M6 and the leaf nets with the signals.
 M1 carries a supply rail along every row, so a signal wire on M1 could not
 cross a row. Signals therefore use M1 only inside the cells' pins and route on
 M2 to M7, as in the floorplan.
+
+The scan chains are then ordered again by clock leaf, ahead of any timing
+repair, by ``flow/scan_reorder.tcl``. The stitching orders them by location
+before the trees exist, so most hops join flops under different leaf
+buffers, and the skew between leaves is larger than the clock-to-output and
+wire delay of a hop. Hold in the shift mode must be met, so each such hop
+would be padded by hold repair. The script traces the eight chains from their
+``scan_in`` ports through buffers and inverters and keeps the first and last
+flop of every chain, its ports and its clock domain. A synchronizer's two
+stages stay together as one unit, because the first stage's output must
+reach nothing but the second stage. The other flops are grouped by the net
+on their ``CLK`` pin and keep their chain order inside a group. The group of
+the first flop's leaf comes first and that of the last flop's leaf last. The
+remaining groups follow nearest first, each walked backwards where its far
+end is the nearer. A scan input whose predecessor changes is moved to the ``QN`` net of
+the new predecessor, and buffers and inverters left without a load are
+removed. The stage prints, on ``scan:`` lines, the hops of each chain that
+change leaf before and after the new order.
 
 After the trees, ``::clock_tree_built`` is set and the functional constraints
 are read again, so that the port budgets count from the mean clock arrival.

@@ -363,3 +363,70 @@ Failed or not checked
 - "Braeburn-PI floorplan" (Scan chains, Placement) and "Braeburn-PI layout
   flow" (Clock trees) still describe the spread behind the tree and leaves of
   16. They are not changed here.
+
+Scan chains ordered by clock leaf
+---------------------------------
+
+Of the 5,082 hold buffers in the layout of ``build/m20`` (branch h-scan at
+fbec766, ``THREADS=8``), 2,952 fed a scan input when traced back through
+hold buffers from each ``SI`` pin of the final DEF. Of these, 2,802 sat on
+hops between flops of different clock leaves and none on a hop inside one
+leaf, and the trace reached no flop for the rest. This trace was a one-off
+script and is not part of the project. The chains are now ordered by clock
+leaf after the trees and before any repair. The tree stage, global route,
+ECO, final database and GDS were run again in the same folder with
+``make gds BUILD=build/m20 THREADS=8``, on the same placement::
+
+    scan: chain 0, 3845 flops, leaf changes 2842 before and 146 after
+    scan: 20579 scan inputs rewired, 3164 repeaters removed
+    cts: before repair, slow setup -103.0 ps (tns -567), hold -22.3 ps (tns -4654)
+    cts: 1600 hold buffers, 53 of them in front of memory inputs
+
+Over all eight chains the hops that change leaf fell from 17,935 to 1,034 of
+23,670. The hold buffers that feed a scan input fell from 2,952 to 237.
+
+.. list-table:: Scan chains ordered by clock leaf, build/m20, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Hold buffers after the tree stage
+     - 2,349
+     - 1,621
+   * - Hold buffers, final
+     - 5,082
+     - 2,125
+   * - Setup and slew repair cells, final
+     - 15,649
+     - 12,663
+   * - Placed cells, final
+     - 131,546
+     - 124,453
+   * - Setup at SS after the tree, before repair
+     - +4.9 ps
+     - -103.0 ps
+   * - Setup at SS, final
+     - +36.9 ps
+     - +59.7 ps
+   * - Hold at FF, final
+     - +6.4 ps
+     - +6.6 ps
+   * - Global route overflow, router violations
+     - 0, 0
+     - 0, 0
+
+The 3,164 repeaters removed had driven only scan inputs. The cells from
+synthesis fell by 1,124 at the tree stage, where they fell by none before. A
+moved scan input now loads the ``QN`` net of its new predecessor directly,
+which cost setup after the tree. Setup repair there brought the slow corner
+back to +20.4 ps, against +23.0 ps before.
+
+``make scan-sim`` on the new final database passed with all eight chains
+shifting, and ``make equivalence`` proved its netlist equal to the RTL with
+``scan_en`` held at 0 (exit 0). ``make check-floorplan`` reads only the
+placed DEF, which this change leaves as it was, and gives 24 of 28 on it. It
+fails ``utilization`` (54.27 % against 56.0 % within 1.5) and
+``scan_chain_1``, ``scan_chain_5`` and ``scan_balance``, because its trace
+stops at a ``CKINVDCx20`` that placement repair put on a chain net. Sign-off
+and the pictures were not run on this layout.
