@@ -80,7 +80,7 @@ check-floorplan: $(LAYOUT)/3_place.odb
 
 cts: $(LAYOUT)/4_cts.odb
 
-$(LAYOUT)/4_cts.odb: $(call stamp,cts,$(STAMPS)/place flow/cts.tcl flow/scan_enable_tree.tcl flow/corners.tcl) $(LAYOUT)/3_place.odb
+$(LAYOUT)/4_cts.odb: $(call stamp,cts,$(STAMPS)/place flow/cts.tcl flow/scan_reorder.tcl flow/scan_enable_tree.tcl flow/corners.tcl) $(LAYOUT)/3_place.odb
 	$(call run_stage,flow/cts.tcl,4_cts)
 	grep '^cts:' $(LAYOUT)/4_cts.log
 
