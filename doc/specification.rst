@@ -795,14 +795,19 @@ by kind of last beat live in copies of the testbench that are not kept.
    * - 8ce8b51, one-sector and 4 KiB streams
      - 14
      - 11
+   * - 8ce8b51, directed lane and PI contention
+     - none
+     - 14
 
-These runs do not reach the derived PI-last worst case. A copy of the RTL of
-8ce8b51 without the limit on beats in the lanes saw at most 13 cycles after a
-PI in the bank-0 runs with up to eight sectors (seeds 1 to 30) and random
-seeds 1 to 20, and 14 in a directed run that reads a beat of six PIs and a
-beat of eight PIs behind 129 to 144 data beats. No run failed. The table of
-beats in the lanes therefore rests on the derivation above and is not checked
-by any run.
+The random and bank-0 runs do not come near the derived PI-last worst case.
+A copy of the RTL of 8ce8b51 without the limit on beats in the lanes saw at
+most 13 cycles after a PI in the bank-0 runs with up to eight sectors (seeds 1
+to 30) and in random seeds 1 to 20, and no run failed. A directed run in the
+copy of the testbench aims five single-beat data reads at the banks of the
+PIs that will be pending, then reads a beat of six PIs and a beat of eight PIs,
+behind a burst of 64 full metadata beats that keeps the FIFO ahead. Without
+the limit the monitor fails it with a verdict 17 cycles after the read of its
+PI. With the limit its worst is 14.
 
 Throughput and FIFO depth
 -------------------------
