@@ -804,10 +804,11 @@ A copy of the RTL of 8ce8b51 without the limit on beats in the lanes saw at
 most 13 cycles after a PI in the bank-0 runs with up to eight sectors (seeds 1
 to 30) and in random seeds 1 to 20, and no run failed. A directed run in the
 copy of the testbench aims five single-beat data reads at the banks of the
-PIs that will be pending, then reads a beat of six PIs and a beat of eight PIs,
-behind a burst of 64 full metadata beats that keeps the FIFO ahead. Without
-the limit the monitor fails it with a verdict 17 cycles after the read of its
-PI. With the limit its worst is 14.
+PIs that will be pending, then reads a beat of 1, 2, 4, 5 or 6 PIs and a beat
+of 1, 2, 3, 4, 6, 7 or 8 PIs (35 runs), behind a burst of 64 full metadata
+beats that keeps the FIFO ahead. Without the limit the monitor fails 12 of them, each with a verdict 17
+cycles after the read of its PI. With the limit all 35 pass, and the worst is
+14.
 
 Throughput and FIFO depth
 -------------------------
