@@ -87,8 +87,8 @@
       "+test=configuration",
       "+test=core_reset",
       "+test=host_reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +seeds=2",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -169,6 +169,182 @@ module braeburn_pi_tb;
   int best_cycles = 0;
   int best_beats = 0;
 
+  // Verdict latency from the ports. A beat can enter the beat register no
+  // sooner than the eighth core edge after the FIFO write, which is the host
+  // edge after its acceptance: two synchronizer stages and the pointer
+  // register, then the read, tagged, mapped and head stages. The latency is
+  // counted from the earliest read that this and the read rules allow, so it
+  // is never below the true one while the design keeps those rules.
+  localparam int LATENCY_LIMIT = 16;
+  localparam int CROSSING_EDGES = 8;
+
+  // The nine quiet cycles end 11 cycles after a data beat's read, because the
+  // lane takes the beat a cycle after the read and the quiet flag is a register.
+  localparam int LANE_QUIET = 11;
+
+  localparam int KIND_DROPPED = 0;
+  localparam int KIND_DATA = 1;
+  localparam int KIND_METADATA = 2;
+
+  typedef struct {
+    realtime written;
+    int edges;
+    int kind;
+    int pis;
+    bit fresh;
+  } crossing_t;
+
+  crossing_t crossing[$];
+  longint read_estimate[int];
+  longint crossed_at[int];
+  int placed_beats = 0;
+  bit fifo_emptied = 1'b0;
+  longint previous_read = 0;
+  longint register_read = 0;
+  longint lane_accept = 0;
+  longint data_read = 0;
+  longint metadata_read = 0;
+  int metadata_pis = 0;
+  longint issue_done[2] = '{0, 0};
+  bit lane_issue[longint];
+  int worst_latency[2] = '{0, 0};
+  int latency_count[2] = '{0, 0};
+  int latency_misses = 0;
+  int case_worst[2] = '{0, 0};
+  longint verdict_at[SECTOR_SLOTS];
+  longint data_crossed_at[SECTOR_SLOTS];
+  longint last_crossed_at[SECTOR_SLOTS];
+  longint last_verdict_at[COMMAND_SLOTS];
+  longint status_at[COMMAND_SLOTS];
+
+  // an error beat goes the way of its tag's beats, to the lanes or the unpacker
+  function int beat_kind(int tag, bit error, output int pis);
+    int command;
+    int size;
+    pis = 0;
+    if (model.tags[tag].state != TAG_ACTIVE)
+      return KIND_DROPPED;
+    if (!model.tags[tag].metadata)
+      return KIND_DATA;
+    command = model.tags[tag].command;
+    size = pi_size(model.commands[command].guard_64);
+    for (int position = 0; position < 64 / size && !error; position++)
+      if (position * size >= cpl_first_byte && position * size + size - 1 <= cpl_last_byte)
+        pis++;
+    return KIND_METADATA;
+  endfunction
+
+  function longint later(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // last PI decision of a metadata beat read at read_at, two PIs a cycle but
+  // one in a cycle in which a lane update issues
+  function longint last_issue(longint read_at, int pis);
+    longint decision;
+    decision = later(read_at + 3, issue_done[1] + 1);
+    forever begin
+      pis -= lane_issue.exists(decision) ? 1 : 2;
+      if (pis <= 0)
+        return decision;
+      decision++;
+    end
+  endfunction
+
+  // The earliest read behind the beats before it (Braeburn-PI specification,
+  // Ingress and tag map, and Latency): one read a cycle, every directed beat
+  // read only into an empty beat register, which the lane or the unpacker
+  // empties a cycle after the read, and a metadata beat held until the lanes
+  // are quiet and the unpacker holds at most one older beat, with six PIs
+  // left at most.
+  function void place_read(crossing_t item);
+    longint read_at;
+    if (item.fresh) begin
+      previous_read = 0;
+      register_read = 0;
+      lane_accept = 0;
+      data_read = 0;
+      metadata_read = 0;
+      metadata_pis = 0;
+      issue_done = '{0, 0};
+      lane_issue.delete();
+    end
+    read_at = later(core_cycle, previous_read + 1);
+    if (item.kind != KIND_DROPPED)
+      read_at = later(read_at, register_read + 2);
+    if (item.kind == KIND_DATA) begin
+      data_read = read_at;
+      lane_accept = later(read_at + 1, lane_accept + 2);
+      lane_issue[lane_accept + 10] = 1'b1;
+    end
+    if (item.kind == KIND_METADATA) begin
+      read_at = later(read_at, data_read + LANE_QUIET);
+      read_at = later(read_at, issue_done[0] + 1);
+      read_at = later(read_at, metadata_read + (metadata_pis > 6 ? 4 : 2));
+      if (item.pis > 0) begin
+        issue_done[0] = issue_done[1];
+        issue_done[1] = last_issue(read_at, item.pis);
+        metadata_read = read_at;
+        metadata_pis = item.pis;
+      end
+    end
+    if (item.kind != KIND_DROPPED)
+      register_read = read_at;
+    previous_read = read_at;
+    crossed_at[placed_beats] = core_cycle;
+    read_estimate[placed_beats++] = read_at;
+  endfunction
+
+  function void advance_crossings();
+    foreach (crossing[i])
+      if (crossing[i].written < $realtime)
+        crossing[i].edges++;
+    while (crossing.size() != 0 && crossing[0].edges == CROSSING_EDGES)
+      place_read(crossing.pop_front());
+  endfunction
+
+  function void note_beat(int beat_number, int kind, int pis);
+    crossing_t item;
+    if (beat_number != placed_beats + crossing.size())
+      fail($sformatf("bench: beat %0d out of order for the latency figures", beat_number));
+    item.written = $realtime + HOST_PERIOD;
+    item.edges = 0;
+    item.kind = kind;
+    item.pis = pis;
+    item.fresh = fifo_emptied;
+    fifo_emptied = 1'b0;
+    crossing.push_back(item);
+  endfunction
+
+  function void measure_latency(int slot, logic [3:0] flags);
+    int beat;
+    int kind;
+    longint latency;
+    if (flags[3] || !model.sector_complete(slot))
+      return;
+    beat = model.slots[slot].last_beat;
+    if (!read_estimate.exists(beat)) begin
+      fail($sformatf("bench: no read estimate for the last beat of slot %0d", slot));
+      return;
+    end
+    kind = model.slots[slot].last_pi;
+    latency = core_cycle - read_estimate[beat];
+    verdict_at[slot] = core_cycle;
+    last_crossed_at[slot] = crossed_at[beat];
+    beat = model.slots[slot].last_data_beat;
+    data_crossed_at[slot] = crossed_at.exists(beat) ? crossed_at[beat] : -1;
+    latency_count[kind]++;
+    if (latency > worst_latency[kind])
+      worst_latency[kind] = int'(latency);
+    if (latency > case_worst[kind])
+      case_worst[kind] = int'(latency);
+    if (latency > LATENCY_LIMIT) begin
+      latency_misses++;
+      fail($sformatf("slot %0d verdict %0d core cycles after the FIFO read of its last beat (%s), limit %0d", slot,
+                     latency, kind ? "PI" : "data", LATENCY_LIMIT));
+    end
+  endfunction
+
   // outputs known
   function void check_core_outputs();
     if ($isunknown({cmd_ready, tag_ready, vrd_valid, sts_valid}))
@@ -269,6 +445,7 @@ module braeburn_pi_tb;
     bit command_taken;
     bit allocation_taken;
     core_cycle++;
+    advance_crossings();
     if (running) begin
       command_taken = cmd_valid && cmd_ready === 1'b1;
       allocation_taken = tag_valid && tag_ready === 1'b1;
@@ -300,10 +477,15 @@ module braeburn_pi_tb;
           if (trace)
             $display("%0.3f ns vrd lane %0d slot %0d command %0d pass %0b flags %04b", $realtime, lane,
                      vrd_slot[10 * lane +: 10], vrd_command[8 * lane +: 8], vrd_pass[lane], vrd_flags[4 * lane +: 4]);
+          measure_latency(vrd_slot[10 * lane +: 10], vrd_flags[4 * lane +: 4]);
           model.check_verdict(vrd_slot[10 * lane +: 10], vrd_command[8 * lane +: 8], vrd_pass[lane],
                               vrd_flags[4 * lane +: 4]);
         end
+      for (int lane = 0; lane < 2; lane++)
+        if (vrd_valid[lane] === 1'b1)
+          last_verdict_at[vrd_command[8 * lane +: 8]] = core_cycle;
       if (sts_valid === 1'b1) begin
+        status_at[sts_command] = core_cycle;
         if (trace)
           $display("%0.3f ns sts command %0d status %04b", $realtime, sts_command, sts_status);
         model.check_status(sts_command, sts_status);
@@ -361,6 +543,12 @@ module braeburn_pi_tb;
       r = traffic.pick_read();
       if (r < 0 || !traffic.beat_random.chance(traffic.beat_rate))
         return;
+
+      // a set number of idle host cycles before the read's first beat
+      if (traffic.reads[r].sent == 0 && traffic.reads[r].pause > 0) begin
+        traffic.reads[r].pause--;
+        return;
+      end
       traffic.build_beat(r, presented_beat);
     end
     cpl_valid <= 1'b1;
@@ -374,10 +562,15 @@ module braeburn_pi_tb;
   endtask
 
   task automatic take_beat();
+    int kind;
+    int pis;
     if (trace)
       $display("%0.3f ns cpl tag %0d offset %0d bytes %0d..%0d last %0b error %0b", $realtime, cpl_tag, cpl_offset,
                cpl_first_byte, cpl_last_byte, cpl_last, cpl_error);
-    model.accept_beat(cpl_tag, cpl_offset, cpl_first_byte, cpl_last_byte, cpl_last, cpl_error, cpl_data);
+    kind = beat_kind(cpl_tag, cpl_error, pis);
+    note_beat(beats_taken, kind, pis);
+    model.accept_beat(cpl_tag, cpl_offset, cpl_first_byte, cpl_last_byte, cpl_last, cpl_error, cpl_data,
+                      beats_taken);
     traffic.beat_taken(presented_beat);
     if (presented_beat.read >= 0 && traffic.reads[presented_beat.read].metadata) begin
       metadata_run++;
@@ -474,6 +667,7 @@ module braeburn_pi_tb;
   always @(negedge host_rst_n) begin
     if (running) begin
       model.host_reset(FIFO_WINDOW);
+      fifo_emptied = 1'b1;
       traffic.host_reset();
       beat_withdrawn = 1'b1;
       host_reset_open = 1'b1;
@@ -1342,6 +1536,284 @@ module braeburn_pi_tb;
     end
   endtask
 
+  // verdict latency and the latencies the tracker states, each case on an idle block
+  function void open_case();
+    case_worst = '{0, 0};
+  endfunction
+
+  function void close_case(string name);
+    $display("case %s: worst latency %0d after a data beat, %0d after a PI", name, case_worst[0], case_worst[1]);
+  endfunction
+
+  // every read allocated before the first beat, then the beats in read order at line rate
+  task automatic send_in_order(int first_read);
+    for (int r = first_read; r < traffic.read_count; r++)
+      traffic.reads[r].wait_group = GROUP_HOLD;
+    traffic.hold_group(GROUP_HOLD);
+    wait_allocated(first_read, traffic.read_count - 1);
+    traffic.release_group(GROUP_HOLD);
+    wait_idle(40000.0);
+  endtask
+
+  // Full metadata beats leave the FIFO every four cycles or more while they
+  // arrive every 2.7, so the beats behind them queue. The command's one data
+  // read ends in error, so its sectors end by the error walk.
+  function int add_backlog(int beats, int first_slot);
+    int c;
+    c = traffic.add_command(0, 8 * beats);
+    place_command(c, -1, first_slot);
+    return c;
+  endfunction
+
+  function void send_backlog(int c);
+    void'(traffic.add_metadata(c, 0, traffic.commands[c].count - 1, 0));
+  endfunction
+
+  function void end_backlog(int c);
+    traffic.fail_read(traffic.add_data(c, 0, 63), 0);
+    traffic.finish_command(c);
+  endfunction
+
+  // (a) PIs for slots 4 and 8 between the queued beats of a 4096-byte
+  // sector streaming into bank 0
+  task automatic latency_stream_pi();
+    int stream;
+    int partner;
+    int backlog;
+    int first_read;
+    open_case();
+    first_read = traffic.read_count;
+    stream = traffic.add_command(1, 1);
+    place_command(stream, -1, 0);
+    partner = traffic.add_command(0, 8);
+    place_command(partner, -1, 4);
+    backlog = add_backlog(24, 512);
+    void'(traffic.add_data(partner, 0, 4095));
+    void'(traffic.add_metadata(stream, 0, 0, 0));
+    send_backlog(backlog);
+    void'(traffic.add_data(stream, 0, 1023));
+    void'(traffic.add_metadata(partner, 0, 7, 0));
+    void'(traffic.add_data(stream, 1024, 4095));
+    end_backlog(backlog);
+    traffic.finish_command(stream);
+    traffic.finish_command(partner);
+    send_in_order(first_read);
+    close_case("stream_pi");
+  endtask
+
+  // (b) the last data beat of a bank 1 slot read behind queued data beats,
+  // so that it waits in the beat register, and a PI for another bank 1 slot
+  // offered a cycle before the data update reaches the scheduler; the PI's
+  // beat follows the data beat after 1 to 6 beats of a bank 2 slot
+  task automatic latency_data_last_wait();
+    open_case();
+    for (int between = 1; between <= 6; between++) begin
+      int base;
+      int partner;
+      int target;
+      int filler;
+      int backlog;
+      int first_read;
+      base = 64 * between;
+      first_read = traffic.read_count;
+      partner = traffic.add_command(0, 1);
+      place_command(partner, -1, base + 1);
+      target = traffic.add_command(0, 1);
+      place_command(target, -1, base + 9);
+      filler = traffic.add_command(0, 1);
+      place_command(filler, -1, base + 10);
+      backlog = add_backlog(6, base + 16);
+      void'(traffic.add_data(partner, 0, 511));
+      void'(traffic.add_metadata(target, 0, 0, 0));
+      void'(traffic.add_metadata(filler, 0, 0, 0));
+      send_backlog(backlog);
+      void'(traffic.add_data(target, 0, 447));
+      void'(traffic.add_data(filler, 0, 63));
+      void'(traffic.add_data(target, 448, 511));
+      void'(traffic.add_data(filler, 64, 64 * between + 63));
+      void'(traffic.add_metadata(partner, 0, 0, 0));
+      void'(traffic.add_data(filler, 64 * between + 64, 511));
+      end_backlog(backlog);
+      traffic.finish_command(partner);
+      traffic.finish_command(target);
+      traffic.finish_command(filler);
+      send_in_order(first_read);
+    end
+    close_case("data_last_wait");
+  endtask
+
+  // A PI that meets the write of its slot's last data update merges into
+  // it and leaves a cycle sooner. The same beats are sent for a slot of bank
+  // 1 and of bank 2, and wherever the PI's beat arrives the same number of
+  // cycles after the data beat, the verdict must leave the same number of
+  // cycles after it. The PI stands second or third in its beat, after PIs
+  // of the banks below it.
+  task automatic latency_pi_merge();
+    int reference[int];
+    int compared;
+    compared = 0;
+    open_case();
+    for (int trial = 0; trial < 32; trial++) begin
+      int c;
+      int bank;
+      int place;
+      int slot;
+      int base;
+      int first_read;
+      int key;
+      longint offset;
+      longint latency;
+      bank = trial % 2 == 0 ? 2 : 1;
+      place = trial % 4 < 2 ? 1 : 2;
+      base = 16 * trial + (bank - place + 4) % 4;
+      slot = base + place;
+      first_read = traffic.read_count;
+      c = traffic.add_command(0, place + 1);
+      place_command(c, -1, base);
+      void'(traffic.add_data(c, 0, 512 * place - 1));
+      void'(traffic.add_data(c, 512 * place, 512 * place + 447));
+      void'(traffic.add_data(c, 512 * place + 448, 512 * place + 511));
+      traffic.reads[traffic.add_metadata(c, 0, place, 0)].pause = 2 + trial / 16;
+      traffic.finish_command(c);
+      send_in_order(first_read);
+      offset = last_crossed_at[slot] - data_crossed_at[slot];
+      latency = verdict_at[slot] - data_crossed_at[slot];
+      key = 100 * place + int'(offset);
+      if (bank == 2)
+        reference[key] = int'(latency);
+      else if (reference.exists(key)) begin
+        compared++;
+        if (latency != reference[key])
+          fail($sformatf("slot %0d (bank 1) verdict %0d cycles after its data beat, %0d in bank 2 (PI beat %0d cycles behind)",
+                         slot, latency, reference[key], offset));
+      end
+    end
+    $display("pi_merge: %0d bank 1 trials compared with bank 2", compared);
+    if (compared < 4)
+      fail("bench: fewer than four bank 1 trials had a bank 2 trial to compare with");
+    close_case("pi_merge");
+  endtask
+
+  // Three one-sector commands complete in the reverse of their submission
+  // order, so that the status head, which looks three entries ahead, is
+  // taken in consecutive cycles. Each status must leave 12 cycles after its
+  // command's last verdict or a cycle after the status before it, whichever
+  // is later.
+  task automatic latency_status_order();
+    int commands[3];
+    int first_read;
+    open_case();
+    for (int round = 0; round < 2; round++) begin
+      first_read = traffic.read_count;
+      for (int i = 0; i < 3; i++) begin
+        commands[i] = traffic.add_command(0, 1);
+        place_command(commands[i], -1, 800 + 8 * i + round);
+        void'(traffic.add_metadata(commands[i], 0, 0, 0));
+      end
+      for (int i = 2; i >= 0; i--)
+        void'(traffic.add_data(commands[i], 0, 511));
+      for (int i = 0; i < 3; i++)
+        traffic.finish_command(commands[i]);
+      send_in_order(first_read);
+      for (int i = 0; i < 3; i++) begin
+        int slot;
+        longint expected;
+        slot = traffic.commands[commands[i]].command_slot;
+        expected = last_verdict_at[slot] + 12;
+        if (i > 0)
+          expected = later(expected, status_at[traffic.commands[commands[i - 1]].command_slot] + 1);
+        if (status_at[slot] != expected)
+          fail($sformatf("status of command %0d at cycle %0d, expected %0d (last verdict at %0d)", slot,
+                         status_at[slot], expected, last_verdict_at[slot]));
+      end
+    end
+    close_case("status_order");
+  endtask
+
+  // A command alone on an idle tracker: its first allocation, presented as
+  // the command is taken, is taken N + 9 cycles after the command.
+  task automatic latency_walk_start();
+    int counts[4] = '{1, 2, 5, 8};
+    open_case();
+    foreach (counts[i]) begin
+      int c;
+      int count;
+      count = counts[i];
+      c = traffic.add_command(0, count);
+      traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+      wait_idle(40000.0);
+      if (traffic.commands[c].first_allocation_cycle - traffic.commands[c].accept_cycle != count + 9)
+        fail($sformatf("first allocation of a %0d-sector command taken %0d cycles after the command, expected %0d",
+                       count, traffic.commands[c].first_allocation_cycle - traffic.commands[c].accept_cycle,
+                       count + 9));
+    end
+    close_case("walk_start");
+  endtask
+
+  // (c) the worst cases of the Braeburn-PI specification, Latency: a
+  // metadata beat read right behind another with a lane update still
+  // waiting for the first PI's bank (PI last), and a data-last update
+  // offered while PIs of its bank issue (data last). Each pattern is sent
+  // with the gap between its groups of beats swept over 0 to 3 host cycles.
+  task automatic latency_spec_worst();
+    open_case();
+    for (int pattern = 0; pattern < 2; pattern++)
+      for (int gap = 0; gap < 4; gap++) begin
+        int base;
+        int older;
+        int newer;
+        int target;
+        int first_read;
+        base = 128 * (4 * pattern + gap);
+        first_read = traffic.read_count;
+        older = traffic.add_command(0, 8);
+        place_command(older, -1, base);
+        newer = traffic.add_command(0, 8);
+        place_command(newer, -1, base + 8);
+        target = traffic.add_command(0, 1);
+        place_command(target, -1, base + 16);
+        void'(traffic.add_data(older, 0, 4095));
+        void'(traffic.add_data(newer, 0, 4095));
+        void'(traffic.add_metadata(target, 0, 0, 0));
+        void'(traffic.add_data(target, 0, 447));
+        if (pattern == 0) begin
+          traffic.reads[traffic.add_data(target, 448, 511)].pause = 4;
+          traffic.reads[traffic.add_metadata(older, 0, 7, 0)].pause = gap;
+          void'(traffic.add_metadata(newer, 0, 7, 0));
+        end
+        else begin
+          traffic.reads[traffic.add_metadata(older, 0, 7, 0)].pause = 4;
+          void'(traffic.add_metadata(newer, 0, 7, 0));
+          traffic.reads[traffic.add_data(target, 448, 511)].pause = gap;
+        end
+        traffic.finish_command(older);
+        traffic.finish_command(newer);
+        traffic.finish_command(target);
+        send_in_order(first_read);
+      end
+    close_case("spec_worst");
+  endtask
+
+  task automatic run_latency();
+    string only;
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    configure_formats();
+    traffic.beat_policy = BEATS_IN_ORDER;
+    if (only == "" || only == "pi_merge")
+      latency_pi_merge();
+    if (only == "" || only == "status_order")
+      latency_status_order();
+    if (only == "" || only == "walk_start")
+      latency_walk_start();
+    if (only == "" || only == "spec_worst")
+      latency_spec_worst();
+    if (only == "" || only == "stream_pi")
+      latency_stream_pi();
+    if (only == "" || only == "data_last_wait")
+      latency_data_last_wait();
+  endtask
+
   // end of a run
   task automatic finish_run();
     wait_idle(60000.0);
@@ -1353,6 +1825,10 @@ module braeburn_pi_tb;
     $display("%0d commands, %0d verdicts (%0d pass, guard %0d, application %0d, reference %0d, transfer %0d), %0d statuses, %0d beats (%0d dropped)",
              model.commands_accepted, model.verdict_count, model.pass_count, model.flag_count[0], model.flag_count[1],
              model.flag_count[2], model.flag_count[3], model.status_count, beats_taken, model.dropped_beats);
+    $display("verdict latency: %0d after a data beat, %0d after a PI, %0d over %0d cycles", latency_count[0],
+             latency_count[1], latency_misses, LATENCY_LIMIT);
+    $display("FIGURE worst_latency_data %0d", worst_latency[0]);
+    $display("FIGURE worst_latency_pi %0d", worst_latency[1]);
     finish_bench();
   endtask
 
@@ -1418,7 +1894,26 @@ module braeburn_pi_tb;
       "configuration": run_configuration();
       "core_reset": run_core_reset();
       "host_reset": run_host_reset();
-      "random": run_random();
+      "random": begin
+        int seeds;
+        seeds = 1;
+        void'($value$plusargs("seeds=%d", seeds));
+        run_random();
+
+        // further seeds follow on the idle block, with the namespace table the seed before left
+        for (int next = seed + 1; next < seed + seeds; next++) begin
+          wait_idle(60000.0);
+          mismatches += traffic.mismatches;
+          traffic = new(model, next * 7919 + test.len());
+          for (int n = 0; n < NAMESPACES; n++) begin
+            traffic.planned_size_4k[n] = model.namespace_size_4k[n];
+            traffic.planned_guard_64[n] = model.namespace_guard_64[n];
+          end
+          $display("seed %0d", next);
+          run_random();
+        end
+      end
+      "latency": run_latency();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

@@ -190,6 +190,9 @@ package pi_ref_model;
     int data_bytes;
     bit pi_received;
     logic [127:0] pi;
+    int last_beat;
+    int last_data_beat;
+    bit last_pi;
   } slot_t;
 
   class pi_model;
@@ -245,6 +248,9 @@ package pi_ref_model;
         slots[s].data_bytes = 0;
         slots[s].pi_received = 1'b0;
         slots[s].pi = '0;
+        slots[s].last_beat = -1;
+        slots[s].last_data_beat = -1;
+        slots[s].last_pi = 1'b0;
       end
       order.delete();
     endfunction
@@ -255,6 +261,11 @@ package pi_ref_model;
 
     function bit command_free(int command);
       return !commands[command].active;
+    endfunction
+
+    function bit sector_complete(int slot);
+      return slots[slot].awaiting && slots[slot].pi_received
+             && slots[slot].data_bytes == sector_size(commands[slots[slot].owner].size_4k);
     endfunction
 
     // command port
@@ -340,8 +351,9 @@ package pi_ref_model;
     endfunction
 
     // completion port
+    // beat_number counts the beats in port order, for the latency figures
     function void accept_beat(int tag, int offset, int first_byte, int last_byte, bit last, bit error,
-                              logic [511:0] window);
+                              logic [511:0] window, int beat_number);
       int command;
       bit size_4k;
       bit guard_64;
@@ -376,6 +388,9 @@ package pi_ref_model;
         for (int k = first_byte; k <= last_byte; k++)
           data[slot][base + k] = window[8 * k +: 8];
         slots[slot].data_bytes += last_byte - first_byte + 1;
+        slots[slot].last_beat = beat_number;
+        slots[slot].last_data_beat = beat_number;
+        slots[slot].last_pi = 1'b0;
         if (slots[slot].data_bytes > sector_size(size_4k))
           fail($sformatf("bench: slot %0d received %0d data bytes", slot, slots[slot].data_bytes));
       end
@@ -395,6 +410,8 @@ package pi_ref_model;
           for (int k = 0; k < size; k++)
             slots[slot].pi[8 * k +: 8] = window[8 * (position * size + k) +: 8];
           slots[slot].pi_received = 1'b1;
+          slots[slot].last_beat = beat_number;
+          slots[slot].last_pi = 1'b1;
         end
       end
 
