@@ -6,8 +6,9 @@ ports alone, as the DMA engine and the PCIe transaction layer do, and checks
 every verdict and every status against a reference model written from the
 Braeburn-PI interface document. The model predicts from what the bench sent and
 what the ports accepted, and never looks inside the design. The 16-cycle bound
-on the verdict latency is checked by an assertion in the RTL, not by the
-bench.
+on the verdict latency is checked twice: by an assertion in the RTL
+(``pi_verdict_monitor``), which sees the FIFO read, and by the bench from the
+ports, as described under "Verdict latency".
 
 Testbench
 ---------
@@ -195,6 +196,13 @@ Checks
      - ``workload``
    * - Every kind of flag and a pass were seen
      - ``tag_checks``
+   * - A verdict without a transfer error whose sector's last beat was read
+       alone leaves at most 16 core cycles after that read (see "Verdict
+       latency")
+     - all
+   * - The latencies that the tracker states, and the merge of a PI into the
+       write of its slot's data
+     - ``latency``
 
 A mismatch prints a line with ``ERROR`` and the time, and the run ends with
 ``$error`` and ``BENCH FAIL``. A clean run ends with ``BENCH PASS``.
@@ -312,12 +320,17 @@ findings are those of the design review.
        rise after the first, so that it meets the handshake in each of its
        closing states, each followed by a command
      - R5
-   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - ``+test=random +seed=1 +seeds=2``
      - 60 commands over eight namespaces, some written between commands,
        random command and sector slots (collisions of slots and banks), 5 to
        49 tags, a beat rate of 60 to 100%, random check enables and masks,
        faults in 12% of the sectors, a transfer error in 8% of the commands,
-       random splits, page offsets and PI places
+       random splits, page offsets and PI places. Seed 2 follows seed 1 on
+       the idle block with the traffic of its own seed, but starts from the
+       namespace table that seed 1 left
+     -
+   * - ``+test=latency``
+     - The cases of the table under "Latency run", in its order
      -
 
 Throughput
@@ -327,6 +340,162 @@ The workload measures the longest stretch of host cycles in which
 ``cpl_valid`` is high in every cycle and prints
 ``FIGURE ingress_gbps`` = 64 x beats taken in the stretch / (2.0 ns x its cycles).
 Line rate gives 32.0.
+
+Verdict latency
+~~~~~~~~~~~~~~~
+
+The bench cannot see the FIFO read, so it estimates it. A beat accepted on a
+host edge is written to the FIFO on the next one, and it can enter the beat
+register no sooner than the eighth core edge after that write: two
+synchronizer stages and the write pointer register, then the read, tagged,
+mapped and head stages (Braeburn-PI specification, Data flow and Clocks,
+resets and modes). When nothing was read in the 14 core cycles before that
+edge, the beat is read on it, so the estimate is exact. Only verdicts whose
+sector's last beat was read alone in this way are judged, and one that leaves
+more than 16 cycles after that read fails the run. Verdicts with the transfer
+error flag are not counted, as in the RTL assertion. Each run prints the
+number of verdicts judged and ``FIGURE worst_latency_data`` and
+``FIGURE worst_latency_pi``, the worst of them by the kind of the last beat
+(0 when none was judged).
+
+For a beat that queued, the bench counts from the earliest read that the read
+rules of the Braeburn-PI specification (Ingress and tag map, and Latency)
+allow, and only reports the worst:
+
+- one read a cycle, and a directed beat only into an empty beat register, so
+  two cycles after the directed beat before it;
+- a metadata beat only while few enough data beats are in the lanes for its
+  PIs (three for up to two PIs, two for up to six, one for more, the loosest
+  row of the specification's table), a data beat counting for 11 cycles
+  after its read;
+- a metadata beat only while the unpacker holds at most one older beat with
+  at most six PIs left (four cycles after a beat of seven or eight PIs, two
+  after a smaller one), and a cycle after the last PI of the beat two ahead
+  issues, at two PIs a cycle.
+
+These rules follow the RTL of the scheduler redesign (branch ``h-rtl``). An
+RTL that reads the FIFO earlier than they allow, such as the RTL of this
+revision, gets reported figures below its true latency.
+
+The estimate was compared with the design's own read cycle and with the RTL
+assertion's count in a copy of the bench that looks inside the design (not
+kept). On the RTL of the scheduler redesign at commit c785b28 it was never
+below the assertion's count in the twelve runs and the latency cases, and at
+most 3 cycles above it for queued beats and 1 above it for beats read alone.
+On a copy of that RTL whose ``vrd_`` outputs pass three extra registers,
+which the assertion does not see, the ``alone`` case failed on the bench's
+check alone::
+
+    283.790 ns ERROR slot 0 verdict 17 core cycles after the FIFO read of its last beat (data), limit 16
+
+Few verdicts in the traffic runs are judged, because a sector's last beat
+seldom arrives after an idle gap. The RTL assertion measures every verdict.
+
+Latency run
+~~~~~~~~~~~
+
+``+test=latency`` sends each case on an idle block, every read allocated
+before its first beat and the beats in read order at line rate, and prints
+``case NAME`` with the worst latency of the case. ``+case=NAME`` runs one
+case alone. The cases that pass on the RTL before the scheduler redesign come
+first, because the first failed assertion stops the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - Check
+   * - ``alone``
+     - One-sector commands in each of the four formats, the last data beat
+       or the PI beat sent after six idle host cycles
+     - Latency of the verdicts that the bench judges
+   * - ``pi_merge``
+     - 32 trials of two or three 512-byte sectors whose PIs follow the last
+       data beat of the last sector after two or three idle host cycles, that
+       sector's PI second or third in its beat. The same beats go to a slot of
+       bank 1 and of bank 2
+     - Where the PI's beat arrives the same number of cycles behind the data
+       beat in both banks, the verdict leaves the same number of cycles after
+       the data beat, at least four such pairs
+   * - ``status_order``
+     - Twice, three one-sector commands whose data beats arrive in the
+       reverse of their submission order
+     - Each status leaves 12 cycles after its command's last verdict or one
+       cycle after the status before it, whichever is later (Braeburn-PI
+       specification, Completion tracker: the head looks up the first three
+       ring entries ahead, so heads are taken in consecutive cycles)
+   * - ``walk_start``
+     - Commands of 1, 2, 5 and 8 sectors, each alone, the first allocation
+       presented as the command is taken
+     - The allocation is taken N + 9 cycles after the command, the earliest
+       that the Braeburn-PI interface allows
+   * - ``spec_worst``
+     - Two commands of eight 512-byte sectors whose PIs come in two full
+       beats back to back, and a one-sector command whose last data beat
+       comes before them (pattern 0) or after them (pattern 1), the gap swept
+       over 0 to 3 host cycles
+     - Latency, as in every run
+   * - ``stream_pi``
+     - 24 full metadata beats of another command, so that the beats behind
+       them queue, then a 4096-byte sector streaming into slot 0 whose beats
+       leave the FIFO every two cycles, with a beat of eight PIs (slots 4 to
+       11, PI last) after its first 16 beats
+     - Latency, as in every run
+   * - ``data_last_wait``
+     - Six trials: six queued metadata beats, then the data beats of a slot
+       of bank 1 with a bank 2 beat before the last one, and a single PI for
+       another bank 1 slot 1 to 6 data beats later, so that the last data
+       beat waits in the beat register and its update meets the PI's write
+     - Latency, as in every run
+
+The backlog commands of ``stream_pi`` and ``data_last_wait`` end their one
+data read in error, so their sectors end by the error walk.
+
+.. list-table:: Latency run results, worst judged latency in core cycles (after a data beat, after a PI)
+   :header-rows: 1
+
+   * - Case
+     - RTL of this revision
+     - RTL of the scheduler redesign (``h-rtl``, c785b28)
+   * - ``alone``
+     - pass, 15 and 7
+     - pass, 14 and 8
+   * - ``pi_merge``
+     - pass, 14 pairs compared
+     - pass, 14 pairs compared
+   * - ``status_order``
+     - pass
+     - pass
+   * - ``walk_start``
+     - pass
+     - pass
+   * - ``spec_worst``
+     - pass, 15 and 10
+     - pass, 14 and 11
+   * - ``stream_pi``
+     - fail, the RTL assertion at slots 8 to 11, 19 and 20 cycles
+     - pass, the RTL assertion silent
+   * - ``data_last_wait``
+     - fail, the RTL assertion at slot 137, 17 cycles
+     - pass, the RTL assertion silent
+
+The first column comes from ``make bench`` and single cases of this
+revision's bench, the second from the same bench built on a copy of the
+redesigned RTL, in which all twelve runs passed. On the RTL of this revision
+the two failing cases print::
+
+    [637000] %Error: pi_verdict_monitor.sv:55: Assertion failed in braeburn_pi_tb.dut.u_verdict_monitor.unnamedblk1.verdict_latency: slot 8 verdict 19 cycles after the FIFO read of its last beat
+    [564000] %Error: pi_verdict_monitor.sv:55: Assertion failed in braeburn_pi_tb.dut.u_verdict_monitor.unnamedblk1.verdict_latency: slot 137 verdict 17 cycles after the FIFO read of its last beat
+
+The first is the PI for slot 8, the second PI of bank 0 in its beat, which
+waits until the queued beats of the stream have left bank 0. The second is
+the data-last verdict of slot 137, which waits a cycle in the beat register
+and a cycle for the PI's write. The bench judges neither, because both last
+beats queued. Because the first failed assertion stops the simulation, the
+whole run stops in ``stream_pi`` on this revision. ``spec_worst`` does not
+reach the worst cases that the specification derives (16 after a data beat,
+14 after a PI).
 
 Running the bench
 -----------------
@@ -355,6 +524,12 @@ four-state simulation target is described in tools/. ``make scan-sim`` and
    * - ``+seed=N``
      - 1
      - Seed of the traffic
+   * - ``+seeds=N``
+     - 1
+     - ``random`` only: N seeds from ``+seed`` one after the other
+   * - ``+case=NAME``
+     - all
+     - ``latency`` only: the one case to run
    * - ``+period_ns=P``
      - 0.7407
      - ``core_clk`` period in ns
@@ -366,7 +541,8 @@ Mutants and coverage
 --------------------
 
 Coverage and mutants were measured by the function checks of sign-off on the
-RTL of this revision (``LANES`` = 1) and this bench:
+RTL of this revision (``LANES`` = 1) and the bench before the latency run was
+added:
 
 .. code-block:: sh
 
@@ -443,16 +619,24 @@ fails with the mutant on.
      - Not caught. The first submission of the slot clears the mark before the
        tag port can act on an allocation of it, unless PI checks hold the
        context write back
-   * - ``pi_trk_ring``, the walk's bypass never taken
-     - Not caught. The walk starts one or two cycles later, and the interface
-       sets no bound on when an allocation is taken
-   * - ``pi_acc_scheduler``, the update bit of a bank inverted in the second
+   * - ``pi_trk_ring``, the walk's bypass never taken (``walk_pointer ==
+       tail`` stuck at 0)
+     - ``latency``, case ``walk_start``. On a copy of the RTL with the
+       change, every first allocation was taken a cycle late ("first
+       allocation of a 1-sector command taken 11 cycles after the command,
+       expected 10")
+   * - ``pi_acc_scheduler``, the update bit of bank 1 inverted in the second
        PI's merge
-     - Not caught. A PI for the slot whose data is being written waits one
-       cycle instead of merging. A walk step and a PI never meet on one slot
+     - ``latency``, case ``pi_merge``. On a copy of the RTL with the change,
+       three bank 1 trials left 17 cycles after the data beat against 15 in
+       bank 2 ("slot 117 (bank 1) verdict 17 cycles after its data beat, 15
+       in bank 2 (PI beat 8 cycles behind)")
    * - ``pi_trk_status``, one term of a completion lookahead stuck at 0
-     - Not caught. The head's own lookup finds the completion a cycle or two
-       later
+     - ``latency``, case ``status_order``. On copies of the RTL with the term
+       of the second or the third ring entry stuck at 0, the status of the
+       second or third command left one or two cycles late ("status of
+       command 1 at cycle 442, expected 440"). With the head's own term stuck
+       at 0 no status left, and the watchdog stopped the run
    * - ``pi_crc_lanes``, the reset of the side line removed or inverted
      - Not caught. The valid bits beside the side line are reset, so no side
        word leaves without its valid
@@ -461,19 +645,21 @@ fails with the mutant on.
      - Not caught, and proved equivalent in the earlier runs. The register is
        loaded by every read before its data is used
    * - ``pi_ingress_core``, the synthetic flag lost at the head
+       (``mapped_synthetic`` stuck at 0)
      - Not caught. Only the data register file is read for the tag ending's
        entries, a read that nothing uses
-   * - ``pi_acc_queue``, the head loaded while it waits, or the read pointer's
-       reset value
-     - Not caught. With ``LANES`` = 1 the queue never stores a second entry,
-       see below
+   * - ``pi_acc_queue``, the head loaded while it waits (``!head_valid ||
+       take`` stuck at 1), or the read pointer's reset value
+     - Not caught. With ``LANES`` = 1 the queue never stores a second entry
+       on the RTL of this revision, see below, so the head never waits with
+       a stored entry behind it and no port can see the change
    * - ``pi_acc_unpack``, a reference tag bit of a 16-byte PI at one position
        stuck at 1
      - Not caught. The runs check reference tags of 16-byte PIs at every
        position they can take, so the term is taken to be one of positions 4
        to 7, where a 16-byte PI never stands
    * - ``pi_trk_slot``, bit 3 of the high part of one command slot's sector
-       count inverted
+       count inverted (the borrow into ``sectors_high``)
      - Not caught. It shows only for a command of 128 to 143 sectors in that
        slot, marked with no tag open. Such a command on every slot would add
        about 60 us of simulation
@@ -666,7 +852,13 @@ Make targets
 Not covered
 -----------
 
-- The verdict latency bound, which an RTL assertion checks.
+- The bench's latency figure on an RTL that reads the FIFO earlier than the
+  read rules allow, such as the RTL of this revision. There only the RTL
+  assertion measures the bound.
+- The worst cases that the Braeburn-PI specification derives under
+  "Latency" (16 cycles after a data beat, 14 after a PI) are not reached by
+  any run. The model engineer's counterexample arrival orders were not
+  available when the latency run was written, so none of them is a case yet.
 - Scan shift in this bench, where ``scan_en`` stays at zero. The scan shift
   check covers the chains on the netlist.
 - Both resets together in mid-traffic, a reset during the sweep or during a
