@@ -1599,7 +1599,7 @@ module braeburn_pi_tb;
     traffic.finish_command(c);
   endfunction
 
-  // (a) PIs for slots 4 and 8 between the queued beats of a 4096-byte
+  // PIs for slots 4 and 8 between the queued beats of a 4096-byte
   // sector streaming into bank 0
   task automatic latency_stream_pi();
     int stream;
@@ -1626,7 +1626,7 @@ module braeburn_pi_tb;
     close_case("stream_pi");
   endtask
 
-  // (b) the last data beat of a bank 1 slot read behind queued data beats,
+  // The last data beat of a bank 1 slot read behind queued data beats,
   // so that it waits in the beat register, and a PI for another bank 1 slot
   // offered a cycle before the data update reaches the scheduler; the PI's
   // beat follows the data beat after 1 to 6 beats of a bank 2 slot
@@ -1775,7 +1775,7 @@ module braeburn_pi_tb;
     close_case("walk_start");
   endtask
 
-  // (c) the worst cases of the Braeburn-PI specification, Latency: a
+  // The worst cases of the Braeburn-PI specification, Latency: a
   // metadata beat read right behind another with a lane update still
   // waiting for the first PI's bank (PI last), and a data-last update
   // offered while PIs of its bank issue (data last). Each pattern is sent
