@@ -354,9 +354,9 @@ edge, the beat is read on it, so the estimate is exact. Only verdicts whose
 sector's last beat was read alone in this way are judged, and one that leaves
 more than 16 cycles after that read fails the run. Verdicts with the transfer
 error flag are not counted, as in the RTL assertion. Each run prints the
-number of verdicts judged and ``FIGURE worst_latency_data`` and
-``FIGURE worst_latency_pi``, the worst of them by the kind of the last beat
-(0 when none was judged).
+number of verdicts judged by the kind of the last beat, and
+``FIGURE worst_latency_data`` and ``FIGURE worst_latency_pi``, the worst of
+them, for each kind that had one.
 
 For a beat that queued, the bench counts from the earliest read that the read
 rules of the Braeburn-PI specification (Ingress and tag map, and Latency)

@@ -1883,8 +1883,10 @@ module braeburn_pi_tb;
              latency_count[0], latency_count[1], latency_misses, LATENCY_LIMIT);
     $display("verdict latency, last beat queued: %0d after a data beat, %0d after a PI, at most %0d and %0d cycles from the earliest read",
              estimate_count[0], estimate_count[1], worst_estimate[0], worst_estimate[1]);
-    $display("FIGURE worst_latency_data %0d", worst_latency[0]);
-    $display("FIGURE worst_latency_pi %0d", worst_latency[1]);
+    if (latency_count[0] > 0)
+      $display("FIGURE worst_latency_data %0d", worst_latency[0]);
+    if (latency_count[1] > 0)
+      $display("FIGURE worst_latency_pi %0d", worst_latency[1]);
     finish_bench();
   endtask
 
