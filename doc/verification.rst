@@ -570,6 +570,40 @@ added:
      - 26.9 s
      - 40 s
 
+With the latency run the bench fails on the RTL of this revision, so
+sign-off's coverage check stops at the failing run and gives no figures
+(``signoff run signoff/braeburn_pi.toml --only bench,coverage --out
+build/so_bench``, bench 15 of 16 items). The same two checks on a copy of
+this revision's project with the RTL and sign-off configuration of the
+scheduler redesign (``h-rtl``, c785b28) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - Runs passed
+     - 12 of 12
+     -
+   * - Lines reached
+     - 100 % (1293 of 1293)
+     - 90 %
+   * - Branches reached
+     - 99.8 % (415 of 416, the ``else`` at line 408 of ``pi_tag_map`` not
+       reached)
+     - 90 %
+   * - Simulation time of the twelve runs in Verilator
+     - 36.5 s
+     - 40 s
+   * - Worst judged latency over the runs (``bench_max_worst_latency_data``,
+       ``bench_max_worst_latency_pi``)
+     - 14 after a data beat, 11 after a PI
+     - 16
+
+Mutants were not run with the latency run, because they take over an hour
+and need every run to pass without a mutant.
+
 The draw of mutants follows the text of each expression, so a change of the
 RTL draws some of them anew, and two runs on different revisions are not
 directly comparable. Each survivor of the runs made while the bench was
