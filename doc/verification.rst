@@ -471,7 +471,7 @@ data read in error, so their sectors end by the error walk.
      - pass
      - pass
    * - ``spec_worst``
-     - pass, 15 and 10
+     - pass, 15 and 10 alone, 16 and 10 in the whole run
      - pass, 14 and 11
    * - ``stream_pi``
      - fail, the RTL assertion at slots 8 to 11, 19 and 20 cycles
