@@ -350,9 +350,10 @@ register no sooner than the eighth core edge after that write: two
 synchronizer stages and the write pointer register, then the read, tagged,
 mapped and head stages (Braeburn-PI specification, Data flow and Clocks,
 resets and modes). When nothing was read in the 14 core cycles before that
-edge, the beat is read on it, so the estimate is exact. Only verdicts whose
-sector's last beat was read alone in this way are judged, and one that leaves
-more than 16 cycles after that read fails the run. Verdicts with the transfer
+edge, the beat is read on it, or a cycle later for a metadata beat, as
+measured below, so the figure is the true latency or a cycle above it. Only
+verdicts whose sector's last beat was read alone in this way are judged, and
+one that leaves more than 16 cycles after that edge fails the run. Verdicts with the transfer
 error flag are not counted, as in the RTL assertion. Each run prints the
 number of verdicts judged by the kind of the last beat, and
 ``FIGURE worst_latency_data`` and ``FIGURE worst_latency_pi``, the worst of
