@@ -181,8 +181,8 @@ module braeburn_pi_tb;
   localparam int CROSSING_EDGES = 8;
   localparam int ALONE_CYCLES = 14;
 
-  // a data beat counts as in the lanes for this many cycles from its read
-  localparam int LANE_SPAN = 11;
+  // a data beat counts as in the lanes for this many cycles after its hand-over
+  localparam int LANE_SPAN = 9;
 
   localparam int KIND_DROPPED = 0;
   localparam int KIND_DATA = 1;
@@ -205,7 +205,7 @@ module braeburn_pi_tb;
   longint previous_read = 0;
   longint register_read = 0;
   longint lane_accept = 0;
-  longint data_reads[$];
+  longint handovers[$];
   longint metadata_read = 0;
   int metadata_pis = 0;
   longint issue_done[2] = '{0, 0};
@@ -246,10 +246,16 @@ module braeburn_pi_tb;
   function int lane_beats(longint read_at);
     int count;
     count = 0;
-    foreach (data_reads[i])
-      if (data_reads[i] > read_at - LANE_SPAN)
+    foreach (handovers[i])
+      if (handovers[i] >= read_at - LANE_SPAN && handovers[i] < read_at)
         count++;
     return count;
+  endfunction
+
+  // The unpacker's PIs left are not tracked, so a beat is taken to have at
+  // most four left, which allows the most beats in the lanes.
+  function bit lanes_admit(int count, int pis);
+    return count <= 1 || count == 2 && pis <= 6 || count == 3 && pis <= 2;
   endfunction
 
   // last PI decision of a metadata beat read at read_at, two PIs a cycle but
@@ -268,17 +274,17 @@ module braeburn_pi_tb;
   // The earliest read behind the beats before it (Braeburn-PI specification,
   // Ingress and tag map, and Latency): one read a cycle, every directed beat
   // read only into an empty beat register, which the lane or the unpacker
-  // empties a cycle after the read, and a metadata beat held until few enough
-  // beats are in the lanes for its PIs and the unpacker holds at most one
-  // older beat, with six PIs left at most. The lane limit is taken from the
-  // rows with the fewest PIs left, the loosest for each size of beat.
+  // empties a cycle after the read, and a metadata beat read no sooner than
+  // its second cycle at the head, once few enough beats are in the lanes for
+  // its PIs and the unpacker holds at most one older beat, with six PIs left
+  // at most.
   function void place_read(crossing_t item);
     longint read_at;
     if (item.fresh) begin
       previous_read = 0;
       register_read = 0;
       lane_accept = 0;
-      data_reads.delete();
+      handovers.delete();
       metadata_read = 0;
       metadata_pis = 0;
       issue_done = '{0, 0};
@@ -288,14 +294,15 @@ module braeburn_pi_tb;
     if (item.kind != KIND_DROPPED)
       read_at = later(read_at, register_read + 2);
     if (item.kind == KIND_DATA) begin
-      data_reads.push_back(read_at);
-      if (data_reads.size() > 8)
-        void'(data_reads.pop_front());
       lane_accept = later(read_at + 1, lane_accept + 2);
       lane_issue[lane_accept + 10] = 1'b1;
+      handovers.push_back(lane_accept);
+      if (handovers.size() > 8)
+        void'(handovers.pop_front());
     end
     if (item.kind == KIND_METADATA) begin
-      while (lane_beats(read_at) > (item.pis <= 2 ? 3 : item.pis <= 6 ? 2 : 1))
+      read_at = later(read_at, later(core_cycle, previous_read + 1) + 1);
+      while (!lanes_admit(lane_beats(read_at), item.pis))
         read_at++;
       read_at = later(read_at, issue_done[0] + 1);
       read_at = later(read_at, metadata_read + (metadata_pis > 6 ? 4 : 2));
@@ -308,7 +315,8 @@ module braeburn_pi_tb;
     end
     if (item.kind != KIND_DROPPED)
       register_read = read_at;
-    read_alone[placed_beats] = read_at == core_cycle && previous_read <= core_cycle - ALONE_CYCLES;
+    read_alone[placed_beats] = read_at == core_cycle + (item.kind == KIND_METADATA)
+                               && previous_read <= core_cycle - ALONE_CYCLES;
     previous_read = read_at;
     crossed_at[placed_beats] = core_cycle;
     read_estimate[placed_beats++] = read_at;
@@ -1846,6 +1854,62 @@ module braeburn_pi_tb;
     close_case("alone");
   endtask
 
+  // Five single-beat data reads for slots of banks 0 and 2 go ahead of two
+  // metadata beats, which carry the first PIs of slots 0 to 7 and of slots
+  // 16 to 23, so that the lane updates are offered while those PIs issue.
+  // An eight-beat metadata backlog keeps every beat queued, so that each is
+  // read as soon as the tag map admits it. Each pair gives the PI counts of
+  // the two beats.
+  task automatic latency_collide();
+    int pairs[4][2] = '{'{4, 8}, '{5, 3}, '{5, 6}, '{6, 7}};
+    int lane_slots[5] = '{40, 44, 34, 38, 42};
+    open_case();
+    foreach (pairs[p]) begin
+      int first_count;
+      int second_count;
+      int older;
+      int newer;
+      int lanes[5];
+      int backlog;
+      int first_read;
+      first_count = pairs[p][0];
+      second_count = pairs[p][1];
+      first_read = traffic.read_count;
+      older = traffic.add_command(0, 8);
+      place_command(older, -1, 0);
+      newer = traffic.add_command(0, 8);
+      place_command(newer, -1, 16);
+      foreach (lanes[i]) begin
+        lanes[i] = traffic.add_command(0, 1);
+        place_command(lanes[i], -1, lane_slots[i]);
+      end
+      backlog = add_backlog(8, 512);
+
+      void'(traffic.add_data(older, 0, 4095));
+      void'(traffic.add_data(newer, 0, 4095));
+      send_backlog(backlog);
+      foreach (lanes[i])
+        void'(traffic.add_data(lanes[i], 0, 63));
+      void'(traffic.add_metadata(older, 0, first_count - 1, 0));
+      void'(traffic.add_metadata(newer, 0, second_count - 1, 0));
+      void'(traffic.add_metadata(older, first_count, 7, first_count));
+      if (second_count < 8)
+        void'(traffic.add_metadata(newer, second_count, 7, second_count));
+      foreach (lanes[i]) begin
+        void'(traffic.add_data(lanes[i], 64, 511));
+        void'(traffic.add_metadata(lanes[i], 0, 0, 0));
+      end
+      end_backlog(backlog);
+
+      traffic.finish_command(older);
+      traffic.finish_command(newer);
+      foreach (lanes[i])
+        traffic.finish_command(lanes[i]);
+      send_in_order(first_read);
+    end
+    close_case("collide");
+  endtask
+
   task automatic run_latency();
     string only;
     only = "";
@@ -1866,6 +1930,8 @@ module braeburn_pi_tb;
       latency_stream_pi();
     if (only == "" || only == "data_last_wait")
       latency_data_last_wait();
+    if (only == "" || only == "collide")
+      latency_collide();
   endtask
 
   // end of a run
