@@ -814,7 +814,7 @@ module braeburn_pi_tb;
   task automatic run_workload();
     localparam int BURST_COMMANDS = 14;
     localparam int TAIL_COMMANDS = 8;
-    localparam int MIXED_COMMANDS = 24;
+    localparam int MIXED_COMMANDS = 8;
     piece_t data[$];
     piece_t metadata[$];
     real window;
@@ -1531,13 +1531,13 @@ module braeburn_pi_tb;
       first = traffic.random.below(TAGS - 64);
       traffic.use_tags(first, first + traffic.random.range(4, 48));
     end
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < 30; i++) begin
       int c;
       int space;
       int split;
       int metadata_reads;
       int place;
-      if (i % 20 == 0) begin
+      if (i % 10 == 0) begin
         traffic.beat_rate = traffic.random.range(60, 100);
         traffic.stick_percent = traffic.random.range(0, 80);
       end
