@@ -304,7 +304,7 @@ module braeburn_pi_tb;
       read_at = later(read_at, later(core_cycle, previous_read + 1) + 1);
       while (!lanes_admit(lane_beats(read_at), item.pis))
         read_at++;
-      read_at = later(read_at, issue_done[0] + 1);
+      read_at = later(read_at, issue_done[0]);
       read_at = later(read_at, metadata_read + (metadata_pis > 6 ? 4 : 2));
       if (item.pis > 0) begin
         issue_done[0] = issue_done[1];
