@@ -1857,19 +1857,19 @@ module braeburn_pi_tb;
   // Five single-beat data reads for slots of banks 0 and 2 go ahead of two
   // metadata beats, which carry the first PIs of slots 0 to 7 and of slots
   // 16 to 23, so that the lane updates are offered while those PIs issue.
-  // An eight-beat metadata backlog keeps every beat queued, so that each is
-  // read as soon as the tag map admits it. Each pair gives the PI counts of
-  // the two beats.
+  // An eight-beat metadata backlog keeps every beat queued, and each is
+  // then read as soon as the tag map admits it. Each pair gives the PI
+  // counts of the two beats.
   task automatic latency_collide();
     int pairs[4][2] = '{'{4, 8}, '{5, 3}, '{5, 6}, '{6, 7}};
-    int lane_slots[5] = '{40, 44, 34, 38, 42};
+    int single_slots[5] = '{40, 44, 34, 38, 42};
     open_case();
     foreach (pairs[p]) begin
       int first_count;
       int second_count;
       int older;
       int newer;
-      int lanes[5];
+      int singles[5];
       int backlog;
       int first_read;
       first_count = pairs[p][0];
@@ -1879,32 +1879,32 @@ module braeburn_pi_tb;
       place_command(older, -1, 0);
       newer = traffic.add_command(0, 8);
       place_command(newer, -1, 16);
-      foreach (lanes[i]) begin
-        lanes[i] = traffic.add_command(0, 1);
-        place_command(lanes[i], -1, lane_slots[i]);
+      foreach (singles[i]) begin
+        singles[i] = traffic.add_command(0, 1);
+        place_command(singles[i], -1, single_slots[i]);
       end
       backlog = add_backlog(8, 512);
 
       void'(traffic.add_data(older, 0, 4095));
       void'(traffic.add_data(newer, 0, 4095));
       send_backlog(backlog);
-      foreach (lanes[i])
-        void'(traffic.add_data(lanes[i], 0, 63));
+      foreach (singles[i])
+        void'(traffic.add_data(singles[i], 0, 63));
       void'(traffic.add_metadata(older, 0, first_count - 1, 0));
       void'(traffic.add_metadata(newer, 0, second_count - 1, 0));
       void'(traffic.add_metadata(older, first_count, 7, first_count));
       if (second_count < 8)
         void'(traffic.add_metadata(newer, second_count, 7, second_count));
-      foreach (lanes[i]) begin
-        void'(traffic.add_data(lanes[i], 64, 511));
-        void'(traffic.add_metadata(lanes[i], 0, 0, 0));
+      foreach (singles[i]) begin
+        void'(traffic.add_data(singles[i], 64, 511));
+        void'(traffic.add_metadata(singles[i], 0, 0, 0));
       end
       end_backlog(backlog);
 
       traffic.finish_command(older);
       traffic.finish_command(newer);
-      foreach (lanes[i])
-        traffic.finish_command(lanes[i]);
+      foreach (singles[i])
+        traffic.finish_command(singles[i]);
       send_in_order(first_read);
     end
     close_case("collide");
