@@ -1763,22 +1763,56 @@ module braeburn_pi_tb;
     close_case("status_order");
   endtask
 
-  // A command alone on an idle tracker: its first allocation, presented as
-  // the command is taken, is taken N + 9 cycles after the command.
+  // A command on an idle tracker: its first allocation, presented as the
+  // command is taken, is taken N + 9 cycles after the command. The second
+  // pass repeats this while command slots 4 to 255 hold marked commands,
+  // whose beats wait until the four commands have been measured. There the
+  // other walks can delay the allocation, so only an early one fails, which
+  // is what a mark seen for the wrong command slot gives.
   task automatic latency_walk_start();
     int counts[4] = '{1, 2, 5, 8};
     open_case();
-    foreach (counts[i]) begin
-      int c;
-      int count;
-      count = counts[i];
-      c = traffic.add_command(0, count);
-      traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+    for (int pass = 0; pass < 2; pass++) begin
+      int measured[4];
+      int first_held;
+      first_held = traffic.read_count;
+      if (pass == 1) begin
+        for (int slot = 4; slot < COMMAND_SLOTS; slot++) begin
+          int c;
+          c = traffic.add_command(0, 1);
+          place_command(c, slot, -1);
+          traffic.fail_read(traffic.add_data(c, 0, 63), 0);
+          traffic.finish_command(c);
+        end
+        for (int r = first_held; r < traffic.read_count; r++)
+          traffic.reads[r].wait_group = GROUP_HOLD;
+        traffic.hold_group(GROUP_HOLD);
+        wait_allocated(first_held, traffic.read_count - 1);
+      end
+
+      foreach (counts[i]) begin
+        int c;
+        int first_read;
+        c = traffic.add_command(0, counts[i]);
+        place_command(c, i, -1);
+        first_read = traffic.read_count;
+        traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+        measured[i] = c;
+        wait_allocated(first_read, traffic.read_count - 1);
+        if (pass == 0)
+          wait_idle(40000.0);
+      end
+
+      if (pass == 1)
+        traffic.release_group(GROUP_HOLD);
       wait_idle(40000.0);
-      if (traffic.commands[c].first_allocation_cycle - traffic.commands[c].accept_cycle != count + 9)
-        fail($sformatf("first allocation of a %0d-sector command taken %0d cycles after the command, expected %0d",
-                       count, traffic.commands[c].first_allocation_cycle - traffic.commands[c].accept_cycle,
-                       count + 9));
+      foreach (counts[i]) begin
+        longint taken;
+        taken = traffic.commands[measured[i]].first_allocation_cycle - traffic.commands[measured[i]].accept_cycle;
+        if (pass == 0 ? taken != counts[i] + 9 : taken < counts[i] + 9)
+          fail($sformatf("first allocation of a %0d-sector command taken %0d cycles after the command, %s %0d",
+                         counts[i], taken, pass == 0 ? "expected" : "earliest", counts[i] + 9));
+      end
     end
     close_case("walk_start");
   endtask
