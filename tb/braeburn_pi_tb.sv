@@ -762,8 +762,10 @@ module braeburn_pi_tb;
 
   // A command alone in the tracker: its allocations wait for some cycles
   // after its walk, and its beats until every read is allocated, so that its
-  // tag count passes 16 when it has that many reads.
+  // tag count passes 16 when it has that many reads. Its status must leave
+  // 12 cycles after its last verdict.
   task automatic run_alone(int c, int first_read);
+    int slot;
     for (int r = first_read; r < traffic.read_count; r++) begin
       traffic.reads[r].allocate_group = GROUP_LATER;
       traffic.reads[r].wait_group = GROUP_HOLD;
@@ -777,6 +779,10 @@ module braeburn_pi_tb;
     wait_allocated(first_read, traffic.read_count - 1);
     traffic.release_group(GROUP_HOLD);
     wait_idle(20000.0);
+    slot = traffic.commands[c].command_slot;
+    if (status_at[slot] != last_verdict_at[slot] + 12)
+      fail($sformatf("status of command %0d at cycle %0d, expected %0d (12 cycles after its last verdict)", slot,
+                     status_at[slot], last_verdict_at[slot] + 12));
   endtask
 
   task automatic pulse_core_reset(real width);
