@@ -397,8 +397,8 @@ A reported figure is meant to be the true latency or above it, and the
 comparison below found no estimate later than the design's read.
 
 The estimate was compared with the tag map's own head takes in a copy of the
-bench that looks inside the design (not kept), on the RTL of this revision.
-In the ten runs without a reset in mid-traffic, every beat read alone was
+bench of commit 3a3a057 that looks inside the design (not kept), on the RTL
+of this revision. In the ten runs without a reset in mid-traffic, every beat read alone was
 read in the estimated cycle, and every queued beat 0 to 4 cycles after its
 estimate (4 in the latency run, 2 in the random run). The copy's count of
 beats loses step at a reset, so ``core_reset`` and ``host_reset`` were not
