@@ -611,7 +611,7 @@ RTL and bench of this revision (``LANES`` = 1):
      - 100 % (30 of 30, three more proved equivalent)
      - 85 %
    * - Mutants caught, control logic (``control_mutants_percent``)
-     - 80 % (16 of 20, four more proved equivalent)
+     - 90 % (18 of 20, four more proved equivalent)
      - 70 %
    * - Simulation time of the twelve runs in Verilator (``rtl_simulation_s``)
      - 30.0 s
@@ -622,8 +622,8 @@ RTL and bench of this revision (``LANES`` = 1):
      - 16
 
 The coverage and time figures come from the bench of commit e97811a, and the
-mutant figures from commit bcaf498, whose bench differs from it in the
-second ``walk_start`` pass and the read estimate. The simulation time was
+mutant figures from commit eb4b556, whose bench adds only the status check of
+``sector_counts``, which takes no simulated time. The simulation time was
 taken on the shared machine under load, with four runs side by side. The same
 check gave 40.2 s with the random run at 60 commands a seed, the workload at
 24 mixed commands and a ``collide`` case of six trials behind a 64-beat
@@ -649,8 +649,9 @@ fails with the mutant on.
 The run on commit bcaf498 left four survivors, all in control logic: the
 sector count bit of command slot 131, the mark lookup term of command slot
 32, the chip enable of tag map bank 3 and the synthetic flag at the ingress
-head. The first two now have tests, tried on a build of each mutant with the
-bench of this revision, and the other two have reasons below.
+head. The first two now have tests, and the run on commit eb4b556 caught
+them (in ``sector_counts`` and ``latency``). The other two survived it again
+and have reasons below.
 
 .. list-table::
    :header-rows: 1
