@@ -293,7 +293,7 @@ the tree, against 95 ps before, and its repair made 1,608 cells in place of
 555. The estimate of placed wires is the first suspect and was not changed
 here. Why the step grew was not found.
 
-The final netlist was proved equal to the RTL by ``make eqcheck``
+The final netlist was proved equal to the RTL by ``make equivalence``
 (``-o`` on the final database and the synthesized netlist, so that make did
 not rebuild them), which passed with exit 0 in under a minute, although setup
 repair now rebuilds cones of logic at placement too.
