@@ -1213,6 +1213,58 @@ and about 144,000 placed cells, in place of the earlier estimate of about
 80,000 instances. The per-command counters alone take 46,093 cells, and the
 rest of the design takes 67,122. The limit of 160,000 cells stands.
 
+The scheduling that bounds the verdict latency under bank contention replaced
+the lane queue's 15 entries with one hold register and removed the lane
+credits. The RTL of the closure synthesizes to 107,967 cells (107,939 without
+the two tie cells and the buffers that synthesis leaves, as the script counts)
+and 23,685 registers, and its layout holds 124,453 placed cells, because the
+designed clock trees and the scan chains ordered along the clock leaves need
+fewer hold buffers (run record "Cell growth in the layout flow").
+
+.. list-table:: Synthesized cells by unit, closure RTL
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+     - Registers
+     - Cell area (um2)
+   * - completion tracker
+     - 51,625
+     - 47.8 %
+     - 12,758
+     - 7,498.9
+   * - tag map
+     - 21,020
+     - 19.5 %
+     - 4,052
+     - 2,822.7
+   * - accumulator
+     - 17,573
+     - 16.3 %
+     - 3,183
+     - 2,447.1
+   * - CRC lanes
+     - 15,318
+     - 14.2 %
+     - 2,722
+     - 2,523.7
+   * - ingress
+     - 2,320
+     - 2.1 %
+     - 964
+     - 380.7
+   * - reset synchronizers, output ports and top level
+     - 83
+     - 0.1 %
+     - 6
+     - 7.9
+   * - total
+     - 107,939
+     - 100 %
+     - 23,685
+     - 15,681.0
+
 Choice of LANES
 ~~~~~~~~~~~~~~~
 
@@ -1245,11 +1297,6 @@ the one-lane build from 101,958 to 113,243 instances.
      - 4.8 %
      - 5.7 %
 
-The scheduling for the verdict bound removes the lane queue's storage and the
-lane credits. ``make synth`` on commit 3ff60d3 gives 107,967 cells and 23,685
-registers, and its estimate misses the clock by 24 ps on the path from an
-``sts_command`` register to its pin, against 23 ps on a ``vrd_`` pin for the
-frozen RTL synthesized with the same tools. No layout was run on this RTL.
 
 RTL freeze
 ----------
