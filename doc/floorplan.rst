@@ -623,6 +623,42 @@ arrive between 3.1 ps after and 46.4 ps before the registers' mean of
 of 139.8 ps, so the memory target holds. The port registers meet theirs on
 both clocks.
 
+The closure layout (the RTL that bounds the verdict latency under bank
+contention, with the scan chains ordered along the clock leaves after the
+tree, built by ``make gds`` with eight threads) has the same trees. Its clock
+report on the routed and extracted database gives these figures, and the
+targets hold.
+
+.. list-table:: Insertion (min to max) and skew at SS, closure layout
+   :header-rows: 1
+
+   * - Sinks
+     - ``core_clk``
+     - ``host_clk``
+   * - all sinks
+     - 219.3 to 277.7 ps, 58.3 ps
+     - 98.7 to 147.1 ps, 48.4 ps
+   * - registers
+     - 250.8 to 277.7 ps, 26.9 ps
+     - 142.2 to 147.1 ps, 4.9 ps
+   * - memory clock pins
+     - 219.3 to 271.8 ps, 52.4 ps
+     - 98.7 to 101.2 ps, 2.4 ps
+   * - port registers
+     - 252.3 to 275.0 ps, 22.7 ps
+     - 142.2 to 147.1 ps, 4.9 ps
+   * - ``u_accumulator``, ``u_tracker``, ``u_tag_map``, ``u_lanes``,
+       ``u_ingress``
+     - skew 26.6, 26.9, 18.5, 24.7 and 12.3 ps
+     - ``u_ingress`` 4.9 ps
+
+The registers' mean arrival on ``core_clk`` is 260.2 ps at SS, so the memory
+pins arrive at most 40.9 ps before it and the port registers lie within
+15 ps of it at both ends (252.3 and 275.0 ps). The tree stage added 1,621
+hold buffers and the whole flow 2,125, against 4,215 with the designed trees
+alone, because the scan hops no longer cross leaves (run record "Cell growth
+in the layout flow").
+
 The settings were chosen by trials of the tree stage alone, each from the
 same spread placement of the frozen netlist, with the stage's own setup and
 hold repair and ``make clock-report`` on its ``4_cts.def``. The scripts that
