@@ -418,10 +418,10 @@ than 35 % of them are SLVT.
 Results
 -------
 
-The figures below come from the layout of the record "Cell growth in the
-layout flow", built from the floorplan of the frozen RTL with four threads on
-the shared machine. Times are those between the stages' logs, and peak memory
-is the largest that a stage's commands reported.
+The figures below come from the closure layout, built by ``make signoff`` on
+a clean checkout with eight threads (run record "Closure and release 1.0").
+Times are those between the stages' logs, and peak memory is the largest that
+a stage's commands reported.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -431,28 +431,27 @@ is the largest that a stage's commands reported.
      - Peak memory
      - Result
    * - ``place``
-     - 95 s
+     - 46 s
      - 1.6 GB
-     - 708 input and 72 output buffers at the ports, 1,177 scan enable
-       buffers, 130,707 logic cells
+     - 780 port buffers, 1,176 scan enable buffers, 125,560 logic cells
    * - ``cts``
-     - 147 s
-     - 2.7 GB
-     - 138 trunk nets, 696 leaf nets, 3,128 hold buffers (30 before memory
-       inputs)
+     - 37 s
+     - 2.5 GB
+     - 116 trunk nets, 798 leaf nets, scan chains ordered along the leaves,
+       1,600 hold buffers (53 before memory inputs)
    * - ``route``
-     - 529 s
-     - 4.4 GB
-     - no overflow, 1,608 setup and 1,943 hold cells on the global routes, two
+     - 139 s
+     - 3.9 GB
+     - no overflow, 458 setup and 385 hold cells on the global routes, two
        tapered trunks routed again, 0 violations
    * - ``eco``
-     - 51 s
-     - 3.7 GB
-     - no slew or load to repair, 201 hold buffers, 0 violations
+     - 20 s
+     - 3.3 GB
+     - 113 cells, 0 trunks off their layers, 0 violations
    * - ``final``
-     - 29 s
-     - 2.7 GB
-     - 61 % utilization with tree and repairs, 138,364 logic cells
+     - 11 s
+     - 2.4 GB
+     - 124,453 logic cells
 
 .. list-table:: Worst slack and total negative slack (ps)
    :header-rows: 1
@@ -461,26 +460,26 @@ is the largest that a stage's commands reported.
      - Setup at SS
      - Hold at FF
    * - Placed, ideal clocks
-     - 66.0 (0)
+     - 47.4 (0)
      -
    * - After the tree, before repair
-     - 29.4 (0)
-     - -28.6 (-7,552)
+     - -103.0 (-567)
+     - -21.9 (-7,310)
    * - After repair behind the tree
-     - 13.5 (0)
-     - 5.1 (0)
+     - 20.4 (0)
+     - 5.0 (0)
    * - On the global routes, before repair
-     - -134.8 (-4,328)
-     - -11.6 (-86)
+     - -54.4 (-623)
+     - -0.6 (-1)
    * - On the global routes, after repair
-     - 20.7 (0)
-     - 5.9 (0)
+     - 49.4 (0)
+     - 7.3 (0)
    * - Routed and extracted
-     - 19.0 (0)
-     - 2.4 (0)
+     - 59.7 (0)
+     - 6.0 (0)
    * - After the ECO, extracted
-     - 19.0 (0)
-     - 4.9 (0)
+     - 59.7 (0)
+     - 6.6 (0)
 
 .. list-table:: Clock trees at SS, routed and extracted
    :header-rows: 1
@@ -491,19 +490,18 @@ is the largest that a stage's commands reported.
      - Insertion max
      - Skew
    * - ``core_clk``
-     - 24,622 registers, 28 memory pins
-     - 308.4 ps
-     - 329.7 ps
-     - 62.1 ps
+     - 23,071 registers, 28 memory pins
+     - 260.2 ps
+     - 277.7 ps
+     - 58.3 ps
    * - ``host_clk``
      - 614 registers, 9 register file write clocks
-     - 156.3 ps
-     - 169.5 ps
-     - 61.6 ps
+     - 144.1 ps
+     - 147.1 ps
+     - 48.4 ps
 
-SLVT cells are 6.0 % of the 138,364 logic cells. The limits report of the
+SLVT cells are 7.4 % of the 124,453 logic cells. The limits report of the
 final stage, taken with ``scan_en`` free, lists no slew, load or fanout
-violation at SS. ``make check-rules`` passes six items and fails
-``clock_trunk_spacing`` at 12 places. The five that it names lie on M6 on
-``clknet_3_3_0_core_clk``, one of the two trunks that the route stage found
-tapered in both of its rounds and routed again.
+violation at SS. ``make check-rules`` passes
+all seven items, and ``make check-floorplan`` passes every item but the
+starting utilization, which ``signoff/pending`` lists.
