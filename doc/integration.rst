@@ -2,17 +2,24 @@ Braeburn-PI integration
 =======================
 
 Braeburn-PI (``braeburn_pi``) is one flat hard block in ASAP7. Its die is
-302.022 x 188.730 um and holds 143,541 placed cells and 28 memory
-macros. ``core_clk`` runs at 1.35 GHz (740.7 ps) and ``host_clk`` at
-500 MHz (2.000 ns), and the two are asynchronous. Signals route on M2 to M7
-inside the block, M8 and M9 carry its power grid, and M9 holds its supply
-pins. The block is delivered as the set of views that ``make handoff`` writes
-into ``build/handoff``, described under `Views`_.
+302.022 x 188.730 um and holds 124,453 placed cells besides taps and
+fillers, and 28 memory macros. ``core_clk`` runs at 1.35 GHz (740.7 ps) and
+``host_clk`` at 500 MHz (2.000 ns), and the two are asynchronous. Signals
+route on M2 to M7 inside the block. M8 and M9 carry its power grid, and the
+straps of both layers are its supply pins. The block is delivered as the set
+of views that ``make handoff`` writes into ``build/handoff``, described under
+`Views`_.
 
 Unless a figure names another run, the figures here come from the layout of
-commit 02bfac8 (hand-off set and checks under ``build/integ3``) and from a
-whole sign-off run on that layout that passed with the figures of the run
-record "Second whole sign-off run".
+commit 2ba7d74 (``make gds``, eight threads), from the project's own checks
+on that layout, and from the timing views and standalone SDC files written
+from it with the scripts of ``make handoff``. The whole sign-off run of this
+layout is not cited here yet. The figures that only a sign-off run gives
+still come from the layout of commit 02bfac8 and the run of the record
+"Second whole sign-off run", and each section that holds them says so. They
+are the clock arrival by corner, the IR drop, sign-off's own slack,
+parasitics and rule-check markers, and the check of the views against
+sign-off.
 
 Pins
 ----
@@ -33,7 +40,8 @@ Clocks
 
 ``core_clk`` enters on M5 at x = 150.060 um on the south edge, and
 ``host_clk`` on M5 at x = 118.476 um on the north edge. Each drives its own
-tree of buffers, which starts at the pin. The timing views carry the
+tree of SLVT buffers from a ``BUFx24`` root near its pin, built as the
+Braeburn-PI floorplan describes under "Clocking". The timing views carry the
 insertion delay of each tree as the minimum and maximum clock tree path of
 its clock pin. The port budgets count from the mean arrival at the
 registers, so a neighbouring block balances its own registers to that mean.
@@ -47,29 +55,82 @@ registers, so a neighbouring block balances its own registers to that mean.
      - ``host_clk`` min (ps)
      - ``host_clk`` max (ps)
    * - SS
-     - 197.8
-     - 251.8
-     - 105.4
-     - 121.6
+     - 194.4
+     - 255.9
+     - 116.3
+     - 126.7
    * - TT
-     - 157.3
-     - 199.1
-     - 81.0
-     - 93.1
+     - 151.4
+     - 202.0
+     - 92.0
+     - 100.1
    * - FF
-     - 135.7
-     - 173.2
-     - 66.4
-     - 77.3
+     - 128.5
+     - 174.1
+     - 78.5
+     - 86.0
 
 These values are nominal, without the on-chip derates (see `Views against
 sign-off`_), so the chip derates them like its own clock cells.
 
-The sign-off run measured the arrival at each register, midway between its
-early and late arrival, with the port's ``BUFx2_ASAP7_75t_L`` driver counted
-and the memories left out. Its mean is the reference of the port budgets.
+``make clock-report`` measures the routed and extracted trees at SS. It takes
+the late arrival of the rising edge at every register and memory clock pin,
+with the constraints' derates and the ``BUFx2_ASAP7_75t_L`` driver at the
+clock pin.
 
-.. list-table:: Clock arrival at the registers, sign-off run
+.. list-table:: Clock arrival at SS, ``make clock-report`` on the final DEF
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``core_clk`` registers
+     - 23,071
+     - 250.8
+     - 277.7
+     - 26.9
+   * - ``core_clk`` port registers
+     - 815
+     - 252.3
+     - 275.0
+     - 22.7
+   * - ``core_clk`` memory clock pins
+     - 28
+     - 219.3
+     - 271.8
+     - 52.4
+   * - ``host_clk`` registers
+     - 614
+     - 142.2
+     - 147.1
+     - 4.9
+   * - ``host_clk`` port registers
+     - 547
+     - 142.2
+     - 147.1
+     - 4.9
+   * - ``host_clk`` register file ``wclk`` pins
+     - 9
+     - 98.7
+     - 101.2
+     - 2.4
+
+The registers' mean arrival is 260.2 ps on ``core_clk`` and 144.7 ps on
+``host_clk``. No port register lies more than 14.8 ps from that mean on
+``core_clk``, or more than 2.5 ps on ``host_clk``. The memory clock pins of
+``core_clk`` arrive between 40.9 ps before and 11.6 ps after the register
+mean, and the ``wclk`` pins 43.5 to 46.0 ps before it, within the targets of
+the Braeburn-PI floorplan, "Clocking".
+
+The arrival by corner below still comes from the second whole sign-off run
+on the layout of commit 02bfac8, and waits for the closure sign-off run.
+Sign-off measured the arrival at each register midway between its early and
+late arrival, with the port's driver counted and the memories left out. Its
+mean is the reference of the port budgets.
+
+.. list-table:: Clock arrival at the registers, second whole sign-off run, layout of 02bfac8
    :header-rows: 1
 
    * - Clock, corner
@@ -170,8 +231,10 @@ Port timing
 Every input is registered at its pin, and every output comes from a
 register. The budgets below are the time outside the block, counted from the
 mean clock arrival at the registers (see `Clocks`_) in the SDC by a reference
-register. They hold at every corner, with 5 % on-chip variation on cells and
-wires and 10 % on the memories.
+register. They apply at every corner, with 5 % on-chip variation on cells
+and wires and 10 % on the memories. With them the flow's timer finds
++59.7 ps of setup slack at SS and +6.6 ps of hold slack at FF on the final
+database.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1
@@ -230,21 +293,24 @@ Neither output port has a ready. The write buffer must take up to two
 verdicts in every core cycle (lanes 0 and 1 of ``vrd_``), and the completion
 queue logic one status a cycle on ``sts_``. A sector's verdict leaves at most
 16 core cycles after the completion FIFO read of the beat that completes the
-sector, provided no other sector's data is being written into the same bank
-(slot mod 4). Under such bank contention the bound does not hold, and the
-specification derives a case in which a verdict leaves after 17 cycles. Statuses leave in
-submission order, at least 12 core cycles after the command's last verdict.
-The Braeburn-PI specification derives the bound under "Latency".
+sector. The bound holds for every arrival order that the interface allows,
+including sectors whose updates meet in one accumulator bank. Statuses leave
+in submission order, at least 12 core cycles after the command's last
+verdict. The Braeburn-PI specification derives the bound under "Latency" for
+the delivered build with one CRC lane (``LANES`` = 1).
 
 Scan
 ----
 
 The flow replaces every ``DFFHQN`` flop with the ``SDFH`` scan flop of the
-same drive and stitches eight chains by location. The reset synchronizers and
-the ready registers are not on a chain. ``SDFHx1`` has only an inverted
-output, so most chains invert. The chain lengths and polarities below were
-traced on the final netlist, and every chain was flushed by the shift
-simulation (``make scan-sim``).
+same drive and stitches eight chains by location after global placement.
+Once the clock trees are built, each chain is ordered again by clock leaf.
+It keeps its flops, its end flops and its ports, and consecutive flops then
+mostly share a leaf buffer. The reset synchronizers and the ready registers
+are not on a chain. The ``SDFH`` flops have only an inverted output and the
+chains hold no inverter, so a chain of an odd number of flops inverts. The
+chain lengths and polarities below were traced on the final netlist, and
+every chain was flushed by the shift simulation (``make scan-sim``).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -257,64 +323,83 @@ simulation (``make scan-sim``).
      - ``scan_out`` polarity
    * - 0
      - ``core_clk``
-     - 4,103
+     - 3,845
      - 16.140
-     - 20.076
+     - 19.980
      - inverted
    * - 1
      - ``core_clk``
-     - 4,103
+     - 3,844
      - 52.428
      - 56.268
-     - inverted
+     - true
    * - 2
      - ``core_clk``
-     - 4,103
+     - 3,845
+     - 88.716
      - 88.620
-     - 88.812
      - inverted
    * - 3
      - ``core_clk``
-     - 4,103
+     - 3,844
      - 179.244
-     - 183.180
-     - inverted
+     - 182.988
+     - true
    * - 4
      - ``core_clk``
-     - 4,103
+     - 3,845
      - 224.556
-     - 224.844
+     - 224.652
      - inverted
    * - 5
      - ``core_clk``
-     - 4,103
+     - 3,844
      - 269.868
-     - 270.444
-     - inverted
+     - 270.348
+     - true
    * - 6
      - ``host_clk``
      - 306
-     - 118.956
      - 118.860
+     - 119.436
      - true
    * - 7
      - ``host_clk``
      - 305
      - 133.932
-     - 136.620
+     - 135.372
      - inverted
 
-All scan ports are on the south edge, with ``scan_en`` at 156.972 um. In the
-shift mode both clocks run at 200 MHz (5.0 ns) and every port has 2000 ps
-(40 % of the period) outside. ``scan_en`` must be 0 in functional operation.
-It drives 25,239 loads (the scan flops and the clock gates' test enables)
-through a buffer tree of five levels whose root sits beside the pin.
+All 23,678 scan flops are on a chain. All scan ports are on the south edge,
+with ``scan_en`` at 156.972 um. In the shift mode both clocks run at 200 MHz
+(5.0 ns) and every port has 2000 ps (40 % of the period) outside, counted
+from the mean register arrival as in the functional mode. ``scan_en`` must
+be 0 in functional operation, and the functional constraints hold it there
+by case analysis. It drives 23,688 loads (the scan flops and the test
+enables of the ten clock gates) through a buffer tree whose root sits beside
+the pin, with six or seven buffers between the pin and each load.
 
-Note that each mode holds ``scan_en`` at a constant by case analysis (0 in
-the functional mode and 1 in the shift mode), so the switch of ``scan_en``
-between shift and capture is not timed in this release, and the delay of its
-tree was not measured. The standalone SDC of the shift mode holds the values
-that the shift mode uses.
+The shift mode leaves ``scan_en`` free, so its switch between shift and
+capture is timed through the tree to every scan enable. Its input delay of
+2000 ps is given against both shift clocks, because the tree reaches the
+chains of both domains. The clean read of the standalone shift SDC at SS
+(see `Views`_) gives these worst paths from ``scan_en``:
+
+.. list-table:: ``scan_en`` in the shift mode, SS
+   :header-rows: 1
+
+   * - Check
+     - Slack (ps)
+     - Endpoint
+     - Delay from the pin (ps)
+   * - setup
+     - 2371.9
+     - ``u_ingress.u_host.write_data[82]$_DFF_P_`` (``host_clk``), SE pin
+     - 372.7
+   * - hold
+     - 52.8
+     - ``u_lanes.g_lane[0].u_granule.data_middle[222]$_DFF_P_`` (``core_clk``), SE pin
+     - 214.6
 
 Power
 -----
@@ -331,27 +416,33 @@ Power
      - horizontal
      - 1.6
      - 10.0
-     - obstruction
+     - supply pins
    * - M9
      - vertical
      - 1.6
      - 10.0
      - supply pins
 
-``VDD`` and ``VSS`` each have 30 pin shapes on M9, 1.6 um wide, running from
-y = 2.151 um to 186.579 um. The ``VDD`` straps are centred at x = 299.16 um
-and every 10 um westward, and the ``VSS`` straps 5 um west of each. The chip's
-grid must connect to every M9 strap of both nets. The M8 straps run from
-x = 3.573 um to 299.960 um, inside the die, and are not pins.
+Every strap of both layers runs from die edge to die edge and is a pin of its
+net. On M9, ``VDD`` and ``VSS`` each have 30 straps from y = 0 to 188.730 um.
+The ``VDD`` straps are centred at x = 299.16 um and every 10 um westward, and
+the ``VSS`` straps 5 um west of each. On M8, ``VSS`` has 19 straps and ``VDD``
+18, from x = 0 to 302.022 um. The ``VSS`` straps are centred at y = 4.16 um
+and every 10 um northward, and the ``VDD`` straps 5 um north of each. The
+chip's grid can join the block on M8, on M9 or on both. The abstract also
+holds a 0.032 um square pin shape on M7 at the north and south end of each
+M7 strap of the inner grid, which joins M8 inside the block.
 
 The IR drop limit is 3 % of the 0.7 V supply on each rail, shared by the
-block and the chip, because their drops add. The sign-off run found a static
-drop of 2.65 % (18.6 mV) on ``VDD`` and 2.47 % (17.3 mV) on ``VSS`` inside the
-block, with ideal supplies on the M9 pins. That leaves 0.35 % (2.4 mV) on
-``VDD`` and 0.53 % (3.7 mV) on ``VSS`` to the chip's grid up to the block's
-pins. The memories' power in that analysis is only what their Liberty and the
-sign-off configuration (1.5 mW each) state, so the block's drop is an
-estimate.
+block and the chip, because their drops add. The IR drop figures below still
+come from the second whole sign-off run on the layout of commit 02bfac8,
+whose supply pins were on M9 alone, and wait for the closure sign-off run.
+That run found a static drop of 2.65 % (18.6 mV) on ``VDD`` and 2.47 %
+(17.3 mV) on ``VSS`` inside the block, with ideal supplies on the M9 pins.
+That leaves 0.35 % (2.4 mV) on ``VDD`` and 0.53 % (3.7 mV) on ``VSS`` to the
+chip's grid up to the block's pins. The memories' power in that analysis is
+only what their Liberty and the sign-off configuration (1.5 mW each) state,
+so the block's drop is an estimate.
 
 Routing over the block
 ----------------------
@@ -394,7 +485,7 @@ of them is missing.
      - merged GDS of the cells and the routing
      - the memories, which have no layout in the PDK and stay empty cells
    * - ``braeburn_pi.lef``
-     - abstract with signal pins on the edges and supply pins on M9
+     - abstract with signal pins on the edges and supply pins on M8 and M9
      - every inner shape, replaced by obstructions that leave the feedthrough
        tracks free
    * - ``braeburn_pi_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -427,9 +518,10 @@ of them is missing.
      -
 
 The PDK has one set of RC rules, so a single extraction serves every corner
-and the three SPEF files are equal (the manifest shows one checksum). The
-sign-off run extracted its own parasitics, with coupling, and found 465.8 pF of
-wire capacitance at every corner.
+and the three SPEF files are equal (the manifest shows one checksum). Sign-off
+extracts its own parasitics, with coupling. On the layout of commit 02bfac8
+the second whole sign-off run found 465.8 pF of wire capacitance at every
+corner, and this figure waits for the closure sign-off run.
 
 The standalone SDC files are written by ``scripts/write_sdc.tcl``, which
 reads the mode's constraints on the final database with the SS, TT and FF
@@ -439,9 +531,9 @@ arrival at all three corners at once. Sign-off chooses it again at each corner,
 so its reference register differs from the file's. ``scripts/read_sdc.tcl``
 then reads each file in a session that holds only the PDK's SS libraries, the
 hand-off netlist and the SS parasitics, and fails on any warning or error
-after the read. Both files read cleanly. The timer's ``check_setup`` still
-reports the two reset pins, which have only a ``set_max_delay``, and
-``cmd_packet[127:116]``, which reach no register.
+after the read. Both files of this layout read cleanly. The timer's
+``check_setup`` still reports the two reset pins, which have only a
+``set_max_delay``, and ``cmd_packet[127:116]``, which reach no register.
 
 .. list-table:: Clean read of the standalone SDC at SS
    :header-rows: 1
@@ -450,23 +542,31 @@ reports the two reset pins, which have only a ``set_max_delay``, and
      - Setup slack (ps)
      - Hold slack (ps)
    * - ``func``
-     - 28.1
-     - 19.7
+     - 59.7
+     - 28.0
    * - ``shift``
-     - 462.6
-     - 19.7
+     - 370.3
+     - 28.0
 
-Sign-off found 30.9 ps of setup and 19.6 ps of hold slack at SS in the
-functional mode, and 466.4 ps of setup in the shift mode, on its own
-parasitics.
+Sign-off's own slack still comes from the second whole sign-off run on the
+layout of commit 02bfac8, where the shift mode held ``scan_en`` at 1, and
+waits for the closure sign-off run. That run found 30.9 ps of setup and
+19.6 ps of hold slack at SS in the functional mode, and 466.4 ps of setup in
+the shift mode, on its own parasitics.
 
-The rule-check markers are those of the sign-off DRC deck, which ran on 118
-of the die's 589 windows. Of its 258 rules, the judged ones have no marker.
-The file also holds the 90,813 markers of ten rules that stock blocks break
-too, which the run does not judge.
+The rule-check markers are those of the sign-off DRC deck, and the figures
+below still come from the second whole sign-off run on the layout of commit
+02bfac8. Its deck ran on 118 of the die's 589 windows. Of its 258 rules, the
+judged ones have no marker. The file also holds the 90,813 markers of ten
+rules that stock blocks break too, which the run does not judge.
 
 Views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of this comparison still comes from the views and the second
+whole sign-off run of the layout of commit 02bfac8, because it needs a
+sign-off run of the layout that the views are written from, and it waits for
+the closure sign-off run.
 
 ``scripts/check_views.py`` (run by ``make handoff`` and ``make check-views``)
 compares the port arcs of the SS view with the port timing of the sign-off
@@ -661,16 +761,16 @@ hand-off's own parasitics, not on sign-off's.
 Open items
 ----------
 
-The project's own list ``signoff/pending`` holds two items at this layout:
+The project's own list ``signoff/pending`` holds one item at this layout:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Verdict bound of 16 cycles
-     - met without bank contention, in every testbench run and random seeds
-       3 to 40, and not bounded under contention (a case of 17 cycles
-       derived)
-   * - Instances against the estimate of 80,000
-     - 113,215 cells after synthesis and 143,541 placed
+   * - Floorplan utilization (``floorplan_utilization``)
+     - The outline was fixed at 56 % starting utilization of the frozen
+       netlist. The later scheduling change in the accumulator dropped the
+       lane queue's storage, so the same die starts at 54.3 % against a
+       target of 56.0 % within 1.5 (``make check-floorplan``). The die stays
+       as locked.
