@@ -433,16 +433,16 @@ chip's grid can join the block on M8, on M9 or on both. The abstract also
 holds a 0.032 um square pin shape on M7 at the north and south end of each
 M7 strap of the inner grid, which joins M8 inside the block.
 
-The IR drop limit is 3 % of the 0.7 V supply on each rail, shared by the
-block and the chip, because their drops add. The IR drop figures below still
-come from the second whole sign-off run on the layout of commit 02bfac8,
-whose supply pins were on M9 alone, and wait for the closure sign-off run.
-That run found a static drop of 2.65 % (18.6 mV) on ``VDD`` and 2.47 %
-(17.3 mV) on ``VSS`` inside the block, with ideal supplies on the M9 pins.
-That leaves 0.35 % (2.4 mV) on ``VDD`` and 0.53 % (3.7 mV) on ``VSS`` to the
-chip's grid up to the block's pins. The memories' power in that analysis is
-only what their Liberty and the sign-off configuration (1.5 mW each) state,
-so the block's drop is an estimate.
+The IR drop limit is 3 % of the 0.7 V supply on each rail, shared by the block
+and the chip, because their drops add. The IR drop figures below still come
+from the second whole sign-off run on the layout of commit 02bfac8, whose
+supply pins were on M9 alone, and wait for the closure sign-off run. The run
+on 02bfac8 found a static drop of 2.65 % (18.6 mV) on ``VDD`` and 2.47 %
+(17.3 mV) on ``VSS`` inside the block, with ideal supplies on the M9 pins. That
+leaves 0.35 % (2.4 mV) on ``VDD`` and 0.53 % (3.7 mV) on ``VSS`` to the chip's
+grid up to the block's pins. The memories' power in that analysis is only what
+their Liberty and the sign-off configuration (1.5 mW each) state, so the
+block's drop is an estimate.
 
 Routing over the block
 ----------------------
@@ -550,9 +550,9 @@ after the read. Both files of this layout read cleanly. The timer's
 
 Sign-off's own slack still comes from the second whole sign-off run on the
 layout of commit 02bfac8, where the shift mode held ``scan_en`` at 1, and
-waits for the closure sign-off run. That run found 30.9 ps of setup and
-19.6 ps of hold slack at SS in the functional mode, and 466.4 ps of setup in
-the shift mode, on its own parasitics.
+waits for the closure sign-off run. The run on 02bfac8 found 30.9 ps of setup
+and 19.6 ps of hold slack at SS in the functional mode, and 466.4 ps of setup
+in the shift mode, on its own parasitics.
 
 The rule-check markers are those of the sign-off DRC deck, and the figures
 below still come from the second whole sign-off run on the layout of commit
