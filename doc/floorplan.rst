@@ -202,8 +202,9 @@ south edges.
 Power grid
 ----------
 
-Signals route on M2 to M7. M8 and M9 carry only the grid, and M9 holds the
-block's supply pins. The blocked tracks of M6 and M7 (see below) decide the
+Signals route on M2 to M7. M8 and M9 carry only the grid, and their straps
+run from edge to edge and are the block's supply pins, so that the chip's
+grid can join the block from either layer. The blocked tracks of M6 and M7 (see below) decide the
 width of the straps on those layers. A strap wider than the minimum width
 of 0.032 um needs 0.072 um to its neighbour by the spacing table, and the
 width table allows 0.032, 0.16 and 0.288 um. A 0.16 um strap between two
@@ -245,7 +246,7 @@ of exactly 0.024 um, so the M5 straps have that width too.
      - horizontal
      - 1.60
      - 10.0
-     - straps
+     - straps and supply pins
    * - M9
      - vertical
      - 1.60
@@ -357,12 +358,13 @@ one strip a chain. A chain walks its strip north on the west half and back
 south on the east half, so that both its ends lie near its pins on the south
 edge. The two stages of each ``pi_sync`` bit stay next to each other, first
 stage then second, so no chain ends on a first stage and a first stage feeds
-only its own second stage. ``scan_en`` drives its 25,239 loads (the scan
-flops and the clock gates' test enables) through a tree built over clusters
-of nearby loads: ``BUFx4`` leaves of at most 16 loads, then ``BUFx6f`` and
-``BUFx12f`` levels of at most eight, five levels in all, with the root buffer
-beside the pin. The clock tree stage builds the tree again once the placement
-has been spread, as the layout flow describes.
+only its own second stage. ``scan_en`` drives its loads (23,688 in the
+closure layout, the scan flops and the clock gates' test enables) through a
+tree built over clusters of nearby loads, with leaves of at most 32 loads on
+``BUFx6f`` and the root buffer beside the pin, which placement builds on its
+final spread, as the layout flow describes. Once the clock trees stand, the
+tree stage orders each chain along the clock leaves, keeping its first and
+last flop, so that few hops join flops on different leaves.
 
 Placement
 ---------

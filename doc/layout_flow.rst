@@ -108,9 +108,10 @@ them by halving the longer side of their bounding box until each cluster
 holds at most 16 scan enables. Each cluster gets a ``BUFx4`` at its centre.
 The buffers are clustered again in groups of at most eight under ``BUFx6f``
 and then ``BUFx12f`` buffers, and the root buffer stands just inside the
-core beside the ``scan_en`` pin. Both modes hold ``scan_en`` by case
-analysis, so the timer computes no slew on the tree and repair never sees
-it, while sign-off checks the slew at every scan enable. The case analysis is
+core beside the ``scan_en`` pin. The functional mode holds ``scan_en`` by
+case analysis, so the timer of the flow, which runs that mode, computes no
+slew on the tree and repair never sees it, while sign-off checks the slew at
+every scan enable. The shift mode times ``scan_en`` against the shift clocks. The case analysis is
 therefore lifted for one ``repair_design`` pass, which fixes the long upper
 nets, and the tree's buffers and nets are then marked don't-touch so that no
 later repair resizes or removes them. On the placement that the tree of the
