@@ -258,8 +258,10 @@ the Braeburn-PI verification.
      - The flow added about 30,000 cells to the synthesized netlist, 4,577 of
        them hold buffers.
      - The growth is counted by stage and kind (run record "Cell growth in
-       the flow"). Setup repair works once on the final spread, the scan
-       enable tree has leaves of 32, and the causes left are named there.
+       the layout flow"). Setup repair works once on the final spread, the
+       scan enable tree has leaves of 32, and the tree stage orders the scan
+       chains along the clock leaves. The flow adds 16,514 cells to the
+       closure netlist, 2,125 of them hold buffers.
      - ``scripts/cell_growth.py`` on the final layout
    * - V5
      - low
