@@ -56,9 +56,10 @@ check-route: $(LAYOUT)/6_final.odb
 # the whole level from a clean checkout to GDS, then sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 signoff: gds
 	start=$$(date +%s); \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/full > $(BUILD)/signoff_full.log 2>&1 || true; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(BUILD)/signoff_full.log 2>&1 || true; \
 	echo "sign-off run took $$(( ($$(date +%s) - start) / 60 )) minutes" | tee $(BUILD)/signoff_time.txt
 	tail -n 40 $(BUILD)/signoff_full.log
 	$(MAKE) check-slack check-route slvt-share
