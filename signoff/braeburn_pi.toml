@@ -92,7 +92,7 @@ says = "FAIL blocked_tracks_M6: 1 wires"
 [[fault]]
 name = "pin_wrong_edge"
 build = "python3 tests/faults/pin_wrong_edge.py $build/layout/3_place.def sts_valid"
-command = "make check-floorplan BUILD=$build THREADS=4 -o $build/layout/3_place.odb"
+command = "scripts/with_pending.sh floorplan make --no-print-directory check-floorplan BUILD=$build THREADS=4 -o $build/layout/3_place.odb"
 says = "sts_valid on west, east expected"
 needs = ["$build/layout/3_place.def", "$build/layout/2_scan.def"]
 
