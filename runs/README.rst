@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the main figures of the second whole sign-off run,
-written by ``signoff run --record``, against which the sign-off check
+``signoff.csv`` holds the main figures of the closure layout, written by
+``signoff run --record``, against which the sign-off check
 ``record`` holds later runs. Setup slack is
 at the SS corner, hold at the FF corner once the clock tree is built (before
 it, with ideal clocks, hold is not judged). Overflow is that of global
@@ -94,6 +94,51 @@ routing, DRC the router's own count of violations.
      - 0
      - 0 (sign-off deck 0)
      - 143,541 cells, 33,523 um2, 61 %
+   * - same layout, release bars (``signoff run --release``, "Closure and
+       release 1.0", Runs)
+     - whole sign-off, release
+     - sign-off +30.9
+     - 0
+     - sign-off +4.5
+     - 0
+     - 0
+     - SIGNOFF PASS, release bars met
+   * - frozen RTL, designed clock trees ("Cell growth in the layout flow" and
+       Braeburn-PI floorplan, Clocking)
+     - GDS
+     - +36.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,215 hold cells
+   * - frozen RTL, placement with room for routes, scan enable leaves of 32
+       ("Cell growth in the layout flow")
+     - GDS
+     - +19.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 138,364 cells, rule check failed ``clock_trunk_spacing``
+   * - closure RTL, both flow changes and the route and ECO margins
+       ("Closure and release 1.0")
+     - GDS
+     - +36.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 131,546 cells, rule check failed two trunk items
+   * - closure layout, scan chains ordered along the clock leaves, trunks
+       routed again after the route and the ECO ("Closure and release 1.0")
+     - GDS, whole sign-off, release bars
+     - +59.7 (sign-off +63.2)
+     - 0
+     - +6.6 (sign-off +5.8)
+     - 0
+     - 0 (sign-off deck 0)
+     - 124,453 cells, 18,873 um2, 57 %
 
 In the routed database of the earlier run (the row before the last): insertion delay at SS 271.8 ps mean and 304.2 ps
 max on ``core_clk`` (skew 74.7 ps), 130.9 ps mean and 135.0 ps max on
