@@ -10,16 +10,25 @@ straps of both layers are its supply pins. The block is delivered as the set
 of views that ``make handoff`` writes into ``build/handoff``, described under
 `Views`_.
 
-Unless a figure names another run, the figures here come from the layout of
-commit 2ba7d74 (``make gds``, eight threads), from the project's own checks
-on that layout, and from the timing views and standalone SDC files written
-from it with the scripts of ``make handoff``. The whole sign-off run of this
-layout is not cited here yet. The figures that only a sign-off run gives
-still come from the layout of commit 02bfac8 and the run of the record
-"Second whole sign-off run", and each section that holds them says so. They
-are the clock arrival by corner, the IR drop, sign-off's own slack,
-parasitics and rule-check markers, and the check of the views against
-sign-off.
+Unless a figure names another run, the figures here come from the closure
+layout of commit 2ba7d74 (``make gds``, eight threads), from the project's
+own checks on that layout, and from the timing views and standalone SDC
+files written from it with the scripts of ``make handoff``. The figures that
+only a sign-off run gives come from the closure run, the whole sign-off run
+of ``make signoff`` on a clean checkout of commit b84a9b4 (run record
+"Closure and release 1.0"). No layout input changed between the two commits,
+and the closure run built the same layout again and wrote its hand-off set
+from it. These figures are the clock arrival by corner, the IR drop,
+sign-off's own slack, parasitics and rule-check markers, and the check of the
+views against sign-off.
+
+The closure run ended in SIGNOFF FAIL on one item of its fault checks,
+``pin_wrong_edge``. That item moves one pin to a wrong edge and expects
+``make check-floorplan`` to fail for it, but the command already failed on
+the unchanged layout, on the floorplan utilization listed under `Open
+items`_. The sign-off configuration was changed after the run so that this
+item keeps the listed utilization open. Every other check of the run passed
+or did not apply, including each check whose figures are given here.
 
 Pins
 ----
@@ -124,13 +133,11 @@ The registers' mean arrival is 260.2 ps on ``core_clk`` and 144.7 ps on
 mean, and the ``wclk`` pins 43.5 to 46.0 ps before it, within the targets of
 the Braeburn-PI floorplan, "Clocking".
 
-The arrival by corner below still comes from the second whole sign-off run
-on the layout of commit 02bfac8, and waits for the closure sign-off run.
-Sign-off measured the arrival at each register midway between its early and
-late arrival, with the port's driver counted and the memories left out. Its
-mean is the reference of the port budgets.
+The closure run measured the arrival at each register midway between its
+early and late arrival, with the port's driver counted and the memories left
+out. Its mean is the reference of the port budgets.
 
-.. list-table:: Clock arrival at the registers, second whole sign-off run, layout of 02bfac8
+.. list-table:: Clock arrival at the registers, closure run, functional mode
    :header-rows: 1
 
    * - Clock, corner
@@ -140,45 +147,47 @@ mean is the reference of the port budgets.
      - Skew (ps)
      - Skew of the port registers (ps)
    * - ``core_clk``, SS
-     - 229.8
-     - 241.5
-     - 253.4
-     - 23.6
-     - 10.5
+     - 231.0
+     - 239.4
+     - 255.7
+     - 24.7
+     - 14.9
    * - ``core_clk``, TT
-     - 180.5
-     - 190.5
-     - 202.8
-     - 22.3
-     - 10.3
+     - 179.6
+     - 187.2
+     - 201.4
+     - 21.9
+     - 12.6
    * - ``core_clk``, FF
-     - 151.7
-     - 163.8
-     - 177.0
-     - 25.3
-     - 11.0
+     - 151.9
+     - 159.7
+     - 173.4
+     - 21.5
+     - 11.2
    * - ``host_clk``, SS
-     - 119.2
-     - 122.7
-     - 129.9
-     - 10.7
-     - 7.2
+     - 130.7
+     - 132.9
+     - 135.1
+     - 4.4
+     - 2.2
    * - ``host_clk``, TT
-     - 89.8
-     - 92.6
-     - 98.2
-     - 8.3
-     - 5.6
+     - 101.0
+     - 102.8
+     - 104.8
+     - 3.8
+     - 2.0
    * - ``host_clk``, FF
-     - 72.2
-     - 75.8
-     - 80.5
-     - 8.3
-     - 4.7
+     - 84.6
+     - 86.7
+     - 88.7
+     - 4.2
+     - 2.2
 
 The skew of the port registers is the largest distance of a register on a
-port path from the mean. Sign-off allows 37.0 ps on ``core_clk`` and 100 ps
-on ``host_clk`` in the functional mode.
+port path from the mean, taken over 813 such registers on ``core_clk`` and
+545 on ``host_clk``. Sign-off allows 37.0 ps on ``core_clk`` and 100 ps on
+``host_clk`` in the functional mode, and no port register of the closure run
+exceeds its allowance.
 
 Resets
 ------
@@ -434,15 +443,14 @@ holds a 0.032 um square pin shape on M7 at the north and south end of each
 M7 strap of the inner grid, which joins M8 inside the block.
 
 The IR drop limit is 3 % of the 0.7 V supply on each rail, shared by the block
-and the chip, because their drops add. The IR drop figures below still come
-from the second whole sign-off run on the layout of commit 02bfac8, whose
-supply pins were on M9 alone, and wait for the closure sign-off run. The run
-on 02bfac8 found a static drop of 2.65 % (18.6 mV) on ``VDD`` and 2.47 %
-(17.3 mV) on ``VSS`` inside the block, with ideal supplies on the M9 pins. That
-leaves 0.35 % (2.4 mV) on ``VDD`` and 0.53 % (3.7 mV) on ``VSS`` to the chip's
-grid up to the block's pins. The memories' power in that analysis is only what
-their Liberty and the sign-off configuration (1.5 mW each) state, so the
-block's drop is an estimate.
+and the chip, because their drops add. The closure run found a static drop of
+2.67 % (18.7 mV) on ``VDD`` and 2.45 % (17.2 mV) on ``VSS`` inside the block.
+That leaves 0.33 % (2.3 mV) on ``VDD`` and 0.55 % (3.8 mV) on ``VSS`` to the
+chip's grid up to the block's pins. The analysis placed ideal supplies on the
+90 pin shapes of each net on M9 and none on the M8 pins, so a chip that joins
+the block on M8 alone was not analysed. The memories' power in that analysis
+is only what their Liberty and the sign-off configuration (1.5 mW each)
+state, so the block's drop is an estimate.
 
 Routing over the block
 ----------------------
@@ -519,9 +527,8 @@ of them is missing.
 
 The PDK has one set of RC rules, so a single extraction serves every corner
 and the three SPEF files are equal (the manifest shows one checksum). Sign-off
-extracts its own parasitics, with coupling. On the layout of commit 02bfac8
-the second whole sign-off run found 465.8 pF of wire capacitance at every
-corner, and this figure waits for the closure sign-off run.
+extracts its own parasitics, with coupling, and the closure run found
+259.3 pF of wire capacitance at every corner.
 
 The standalone SDC files are written by ``scripts/write_sdc.tcl``, which
 reads the mode's constraints on the final database with the SS, TT and FF
@@ -548,25 +555,21 @@ after the read. Both files of this layout read cleanly. The timer's
      - 370.3
      - 28.0
 
-Sign-off's own slack still comes from the second whole sign-off run on the
-layout of commit 02bfac8, where the shift mode held ``scan_en`` at 1, and
-waits for the closure sign-off run. The run on 02bfac8 found 30.9 ps of setup
-and 19.6 ps of hold slack at SS in the functional mode, and 466.4 ps of setup
-in the shift mode, on its own parasitics.
+On its own parasitics, the closure run found 63.2 ps of setup and 27.0 ps of
+hold slack at SS in the functional mode, and its worst hold slack is 5.8 ps
+at FF. Its shift mode leaves ``scan_en`` free, as the standalone shift SDC
+does. The least setup slack of that mode at SS is 372.8 ps, a recovery
+check on the ``set_max_delay`` path from ``core_rst_n`` to the reset pin of
+the ``tag_ready`` register. The worst register setup path of the shift mode
+has 611.0 ps.
 
-The rule-check markers are those of the sign-off DRC deck, and the figures
-below still come from the second whole sign-off run on the layout of commit
-02bfac8. Its deck ran on 118 of the die's 589 windows. Of its 258 rules, the
-judged ones have no marker. The file also holds the 90,813 markers of ten
-rules that stock blocks break too, which the run does not judge.
+The rule-check markers are those of the sign-off DRC deck. In the closure run
+the deck ran on 118 of the die's 589 windows. Of its 258 rules, the judged
+ones have no marker. The file also holds the 71,942 markers of twelve rules
+that stock blocks break too, which the run does not judge.
 
 Views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
-
-Every figure of this comparison still comes from the views and the second
-whole sign-off run of the layout of commit 02bfac8, because it needs a
-sign-off run of the layout that the views are written from, and it waits for
-the closure sign-off run.
 
 ``scripts/check_views.py`` (run by ``make handoff`` and ``make check-views``)
 compares the port arcs of the SS view with the port timing of the sign-off
@@ -578,13 +581,14 @@ read at 16 ps slew on the clock and data pins (the slew of the
 ``BUFx2_ASAP7_75t_L`` driver at a port at SS), and an output's at its load
 plus the capacitance of its own wire, which the view gives as the pin's
 capacitance. An arc passes within 25 ps. The check covers every output and
-the inputs ``cpl_data``, ``cmd_valid`` and ``tag_valid``, 1172 arcs, and all
-pass. ``make check-views-broken`` moves the ``cmd_valid`` setup arc of a copy
-by 60 ps and passes only because the check then fails. The check's first
-version read the output tables at the external load alone, which put
-``scan_out[7]`` 211 ps below sign-off.
+the inputs ``cpl_data``, ``cmd_valid`` and ``tag_valid``, 1172 arcs. On the
+views of the closure layout against the closure run, all 1172 pass.
+``make check-views-broken`` moves the ``cmd_valid`` setup arc of a copy by
+60 ps and passes only because the check then fails. On the views of commit
+02bfac8, the check's first version read the output tables at the external
+load alone, which put ``scan_out[7]`` 211 ps below sign-off.
 
-.. list-table:: Views against sign-off, SS, functional mode
+.. list-table:: Views against sign-off, closure run, SS, functional mode
    :header-rows: 1
 
    * - Port
@@ -594,64 +598,67 @@ version read the output tables at the external load alone, which put
      - Difference (ps)
    * - ``cpl_data[0]``
      - setup
-     - -20.2
-     - -20.9
-     - +0.7
+     - -6.9
+     - -11.0
+     - +4.0
    * - ``cpl_data[0]``
      - hold
-     - 69.1
-     - 81.8
-     - -12.7
+     - 58.0
+     - 74.0
+     - -16.0
    * - ``cmd_valid``
      - setup
-     - 105.7
-     - 118.6
-     - -13.0
+     - 72.2
+     - 86.5
+     - -14.3
    * - ``cmd_valid``
      - hold
-     - 134.1
-     - 135.6
-     - -1.5
+     - 167.9
+     - 169.7
+     - -1.8
    * - ``tag_valid``
      - setup
-     - 92.4
-     - 99.6
-     - -7.2
+     - 47.1
+     - 59.2
+     - -12.1
    * - ``tag_valid``
      - hold
-     - 139.6
-     - 140.5
-     - -0.9
+     - 168.3
+     - 168.4
+     - -0.1
    * - ``vrd_valid[0]``
      - clock to output, max
-     - 438.6
-     - 425.4
-     - +13.2
-   * - ``vrd_valid[0]``
-     - clock to output, min
-     - 415.7
-     - 421.0
-     - -5.3
-   * - ``vrd_valid[1]``
-     - clock to output, max
-     - 400.8
-     - 391.6
-     - +9.1
-   * - ``vrd_valid[1]``
-     - clock to output, min
-     - 375.8
-     - 387.7
-     - -11.9
-   * - ``sts_valid``
-     - clock to output, max
-     - 419.1
-     - 413.4
+     - 407.2
+     - 401.6
      - +5.6
+   * - ``vrd_valid[0]``
+     - clock to output, min
+     - 382.2
+     - 396.1
+     - -14.0
+   * - ``vrd_valid[1]``
+     - clock to output, max
+     - 399.7
+     - 391.3
+     - +8.4
+   * - ``vrd_valid[1]``
+     - clock to output, min
+     - 373.1
+     - 385.8
+     - -12.6
+   * - ``sts_valid``
+     - clock to output, max
+     - 443.4
+     - 436.8
+     - +6.7
    * - ``sts_valid``
      - clock to output, min
-     - 400.0
-     - 413.2
-     - -13.1
+     - 418.3
+     - 427.9
+     - -9.7
+
+The differences are computed from the unrounded values, so a row can differ
+by 0.1 ps from its own columns.
 
 .. list-table:: Spread of the differences over the compared arcs
    :header-rows: 1
@@ -663,48 +670,51 @@ version read the output tables at the external load alone, which put
      - Largest (ps)
    * - input setup
      - 514
-     - -13.0
-     - +3.6
-     - +7.3
+     - -14.3
+     - +3.0
+     - +6.5
    * - input hold
      - 514
-     - -17.7
-     - -15.0
-     - -0.9
+     - -18.4
+     - -15.2
+     - -0.1
    * - clock to output, max
      - 72
-     - -16.5
-     - +9.0
-     - +20.2
+     - -15.4
+     - +5.6
+     - +12.8
    * - clock to output, min
      - 72
-     - -24.2 (``vrd_slot[6]``)
-     - -12.7
-     - -0.1
+     - -20.6 (``sts_command[6]``)
+     - -13.7
+     - -5.5
 
-The differences were traced in a flat session of the hand-off netlist,
-parasitics and functional SDC with the ports' drivers (``make port-paths``,
-which writes ``handoff_port_paths.rpt`` in the build folder). Three causes
+The differences were traced on the closure hand-off in a flat session of its
+netlist, SS parasitics and functional SDC with the ports' drivers (``make
+port-paths``, which writes ``handoff_port_paths.rpt`` in the build folder).
+The same session was read a second time with ``braeburn_pi.model.sdc`` and a
+16 ps transition on every input, which is how the view is read. Three causes
 were seen:
 
 - Sign-off drives each input, clocks included, with ``BUFx2_ASAP7_75t_L``,
-  which the views leave out. At SS the clock ports' drivers add 5.8 to
-  7.9 ps on ``core_clk`` and 9.2 to 11.4 ps on ``host_clk``, and the data
-  ports' drivers 1.6 ps (``cpl_data[308]``) to 11.5 ps (``cmd_valid``). A
-  later clock makes a hold arc larger and a setup arc smaller, so at
-  ``cpl_data[308]`` about 10 ps of the 17.7 ps hold difference is the
-  drivers'.
+  which the views leave out. At SS the clock ports' drivers add 5.7 to
+  7.9 ps on ``core_clk`` and 8.9 to 11.2 ps on ``host_clk``, and the data
+  ports' drivers 3.9 ps (``cpl_data[308]``) to 11.5 ps (``cmd_valid``). A
+  later clock makes a hold arc larger and a setup arc smaller. At
+  ``cpl_data[308]`` the session with drivers gives a hold arc of 61.5 ps
+  against the view's 50.5 ps, so about 11 ps of the 15.1 ps hold difference
+  is the drivers'.
 - Sign-off gives clock reconvergence credit between its reference register
-  and the port's register, which the check does not model. It was 9.7 ps on
+  and the port's register, which the check does not model. It was 12.2 ps on
   the ``vrd_valid[1]`` and ``sts_valid`` paths with the file's reference
   register.
 - The view's clock-to-output and clock tree path arcs are nominal, while its
   setup and hold arcs hold the block's derates. With the drivers taken out,
-  the flat session's output paths divided by the derate match the view within
-  0.6 ps, and its input setup and hold paths match it within 4.4 ps without
-  dividing.
+  the flat session's output paths divided by the derate match the view
+  within 0.5 ps, and its input setup and hold paths match it within 0.4 ps
+  without dividing.
 
-.. list-table:: View against the flat session without drivers, SS
+.. list-table:: View against the flat session without drivers, closure hand-off, SS
    :header-rows: 1
 
    * - Port
@@ -713,44 +723,44 @@ were seen:
      - Flat (ps)
    * - ``cmd_valid``
      - setup
-     - 105.7
-     - 108.2
+     - 72.2
+     - 72.6
    * - ``cmd_valid``
      - hold
-     - 134.1
-     - 132.5
+     - 167.9
+     - 167.8
    * - ``tag_valid``
      - setup
-     - 92.4
-     - 92.7
+     - 47.1
+     - 47.3
    * - ``tag_valid``
      - hold
-     - 139.6
-     - 140.0
+     - 168.3
+     - 168.3
    * - ``cpl_data[308]``
      - setup
-     - -9.7
-     - -13.1
+     - 1.0
+     - 1.2
    * - ``cpl_data[308]``
      - hold
-     - 58.8
-     - 63.2
+     - 50.5
+     - 50.6
    * - ``vrd_valid[1]``
      - clock to output, max, nominal
-     - 400.8
-     - 401.4
+     - 399.7
+     - 399.4
    * - ``vrd_valid[1]``
      - clock to output, min, nominal
-     - 375.8
-     - 376.4
+     - 373.1
+     - 373.6
    * - ``sts_valid``
      - clock to output, max, nominal
-     - 419.1
-     - 419.6
+     - 443.4
+     - 443.3
    * - ``sts_valid``
      - clock to output, min, nominal
-     - 400.0
-     - 400.5
+     - 418.3
+     - 418.4
 
 The chip must therefore derate the block's clock tree path and
 clock-to-output arcs like its own cell delays (5 % early and late), and
