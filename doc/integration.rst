@@ -29,6 +29,9 @@ the unchanged layout, on the floorplan utilization listed under `Open
 items`_. The sign-off configuration was changed after the run so that this
 item keeps the listed utilization open. Every other check of the run passed
 or did not apply, including each check whose figures are given here.
+The release bars (``signoff run --release``) then ran on the same layout
+with the changed configuration and the record that the closure run wrote,
+and ended in ``SIGNOFF PASS braeburn_pi: 30 passed; not applicable: frozen, antenna, rebuilt, levels``.
 
 Pins
 ----

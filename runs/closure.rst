@@ -49,11 +49,9 @@ Runs
 
    It wrote ``runs/signoff.csv``, against which later runs are held.
 #. ``signoff run signoff/braeburn_pi.toml --release -j 8`` on the same layout
-   at commit 7335dae, with that record, had passed 25 checks after 70
-   minutes (slack 42 of 42, mutants, drc, lvs, ir, clocks, sdc, constrained,
-   exceptions among them), with routing, placement, goals, faults and record
-   still running when this record was written. Its verdict is not part of
-   this record.
+   at commit 7335dae, with that record, took 71 minutes and ended::
+
+       SIGNOFF PASS braeburn_pi: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Before and after
 ----------------
