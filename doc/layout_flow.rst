@@ -300,8 +300,8 @@ layout stage, so ``make gds`` comes first. The set and its use are described
 in the Braeburn-PI integration, "Views".
 
 The constraints of each mode are written again by ``scripts/write_sdc.tcl``
-with every value expanded, because the committed ones source a helper of the
-sign-off installation. It reads the mode's SDC on the final database with
+with every value expanded, because the committed ones compute their port
+budgets in a procedure that the hand-off does not carry. It reads the mode's SDC on the final database with
 the SS, TT and FF libraries in three scenes, so that the reference register
 that each port budget counts from is the one nearest the mean arrival at
 every corner, and records each constraint with its values and object names.

@@ -133,7 +133,7 @@ foreach command $getters {
   } $command]
 }
 
-# the port budget helper sets propagated clocks itself, and any other constraint must come straight from an SDC file
+# the port budget procedure sets propagated clocks itself, and any other constraint must come straight from an SDC file
 set constraints {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
   set_propagated_clock set_clock_groups set_input_delay set_output_delay set_load set_driving_cell
   set_input_transition set_case_analysis set_false_path set_multicycle_path set_max_delay set_min_delay
