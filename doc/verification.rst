@@ -1007,8 +1007,20 @@ application tag 0xFFFF and a wrong guard. ``+test=host_reset`` ends with
 namespace 8 at type 3 and two commands that must keep it, one taken before a
 0.5 ns host reset and allocated after it, and one taken after the reset.
 
+``+test=random`` starts each seed with namespaces 4 to 7 at types 2 and 3 in
+both guard formats, and its random configurations between commands draw the
+type field (0 to 3) with the sector size and guard format. Of the sectors
+without another fault, 40 % carry both tags all ones or, equally often, one of
+the other all-ones and one-bit-short tags of the cases above, and half of
+these also carry a guard or tag fault. With seeds 1 and 2 the bench reports
+48 of 176 checked sectors escaped at type 1, 23 of 91 at type 2 and 21 of 85
+at type 3 (4 of 20 with the 64-bit guard) in a sign-off run of the bench on
+the patched copy, and the same run built on the RTL of release 1.0 fails
+with 90 mismatches, the first a verdict of flags 0110 where 0000 is expected.
+
 On the RTL of release 1.0, which checks every sector, the five runs with
-escape cases failed on those cases alone, and the seven others passed. Every
+escape cases failed on those cases alone, and the seven others passed (the
+random run then drew no escape values). Every
 verdict that the model rejected had also been rejected by the case's stated
 outcome. With a copy of the model that never escapes, the same five runs
 failed on the stated outcomes alone. On the patched copy, whose RTL has the

@@ -303,7 +303,7 @@ diff -ruN a/tb/braeburn_pi_tb.sv b/tb/braeburn_pi_tb.sv
        traffic.plan_reads(c, SPLIT_RANDOM, 1, PI_LAST);
        c = traffic.add_command(4, 16);
        place_command(c, 11, 300);
-@@ -1563,6 +1788,38 @@
+@@ -1563,21 +1788,93 @@
          wait_idle(20000.0);
        end
      end
@@ -342,7 +342,73 @@ diff -ruN a/tb/braeburn_pi_tb.sv b/tb/braeburn_pi_tb.sv
    endtask
  
    // draws one at a time, since a simulator may evaluate arguments in any order
-@@ -2116,6 +2373,11 @@
+   function void random_configuration(int namespace_id);
+     bit size_4k;
+     bit guard_64;
++    int protection;
+     size_4k = traffic.random.chance(50);
+     guard_64 = traffic.random.chance(50);
+-    traffic.add_configuration(namespace_id, size_4k, guard_64);
++    protection = traffic.random.below(4);
++    traffic.add_configuration(namespace_id, size_4k, guard_64, protection);
++  endfunction
++
++  // Types 2 and 3 in both guard formats on namespaces 4 to 7, from a random
++  // one on, because the draws between commands alone often leave one out.
++  function void configure_types();
++    int first;
++    first = traffic.random.below(4);
++    for (int k = 0; k < 4; k++) begin
++      bit size_4k;
++      size_4k = traffic.random.chance(50);
++      traffic.add_configuration(4 + (first + k) % 4, size_4k, k % 2 == 1, 2 + k / 2);
++    end
++  endfunction
++
++  // The escape values in half of the draws and near values in the others,
++  // half of either with a guard or tag fault as well. An all-ones tag
++  // overwrites a fault in the same tag.
++  function int random_escape_fault();
++    int near[7] = '{FAULT_APPLICATION_ONES, FAULT_REFERENCE_ONES, FAULT_APPLICATION_ONES | FAULT_REFERENCE_LOW_ONES,
++                    FAULT_APPLICATION_ONES | FAULT_REFERENCE_TOP_ZERO,
++                    FAULT_APPLICATION_ONES | FAULT_REFERENCE_BOTTOM_ZERO,
++                    FAULT_APPLICATION_TOP_ZERO | FAULT_REFERENCE_ONES,
++                    FAULT_APPLICATION_BOTTOM_ZERO | FAULT_REFERENCE_ONES};
++    int fault;
++    if (traffic.random.chance(50))
++      fault = FAULT_ESCAPE_VALUES;
++    else
++      fault = near[traffic.random.below(7)];
++    if (traffic.random.chance(50))
++      fault |= traffic.random.range(1, 15);
++    return fault;
++  endfunction
++
++  function void report_escapes();
++    for (int protection = 1; protection < 4; protection++)
++      $display("escaped sectors of type %0d: %0d of %0d with the 16-bit guard, %0d of %0d with the 64-bit guard",
++               protection, model.escaped_sectors[protection][0], model.checked_sectors[protection][0],
++               model.escaped_sectors[protection][1], model.checked_sectors[protection][1]);
+   endfunction
+ 
+   // random traffic with bank and slot collisions
+   task automatic run_random();
+     configure_formats();
+-    random_configuration(4 + traffic.random.below(4));
++    configure_types();
+     traffic.random_slots = 1'b1;
+     traffic.tag_policy = traffic.random.below(2) ? TAGS_LAST_FREED : TAGS_RANDOM;
+     begin
+@@ -1607,6 +1904,8 @@
+       for (int n = 0; n < traffic.commands[c].count; n++)
+         if (traffic.random.chance(12))
+           traffic.set_fault(c, n, traffic.random.range(1, 15));
++        else if (traffic.random.chance(40))
++          traffic.set_fault(c, n, random_escape_fault());
+       traffic.page_offset = 4 * traffic.random.range(1, 1023);
+       split = traffic.random.below(3);
+       metadata_reads = traffic.random.range(1, 3);
+@@ -2116,6 +2415,11 @@
      wait_idle(60000.0);
      wait_core(400);
      model.final_check();
@@ -354,7 +420,7 @@ diff -ruN a/tb/braeburn_pi_tb.sv b/tb/braeburn_pi_tb.sv
      if (command_stalls > 0)
        $display("cmd_ready low outside a core reset %0d times, %0d cycles in all", command_stalls,
                 command_stall_cycles);
-@@ -2212,6 +2474,7 @@
+@@ -2212,12 +2516,14 @@
            for (int n = 0; n < NAMESPACES; n++) begin
              traffic.planned_size_4k[n] = model.namespace_size_4k[n];
              traffic.planned_guard_64[n] = model.namespace_guard_64[n];
@@ -362,6 +428,13 @@ diff -ruN a/tb/braeburn_pi_tb.sv b/tb/braeburn_pi_tb.sv
            end
            if (next < seed + seeds) begin
              $display("seed %0d", next);
+             run_random();
+           end
+           else begin
++            report_escapes();
+             $display("bank 0, seed %0d", contended_seed);
+             run_contended();
+           end
 diff -ruN a/tb/pi_ref_model.sv b/tb/pi_ref_model.sv
 --- a/tb/pi_ref_model.sv
 +++ b/tb/pi_ref_model.sv
@@ -411,7 +484,29 @@ diff -ruN a/tb/pi_ref_model.sv b/tb/pi_ref_model.sv
      command_t commands[COMMAND_SLOTS];
      tag_t tags[TAGS];
      slot_t slots[SECTOR_SLOTS];
-@@ -239,6 +257,7 @@
+@@ -212,6 +230,8 @@
+     int status_count;
+     int dropped_beats;
+     int commands_accepted;
++    int checked_sectors[4][2];
++    int escaped_sectors[4][2];
+ 
+     function new();
+       mismatches = 0;
+@@ -220,8 +240,11 @@
+       status_count = 0;
+       dropped_beats = 0;
+       commands_accepted = 0;
+-      for (int i = 0; i < 4; i++)
++      for (int i = 0; i < 4; i++) begin
+         flag_count[i] = 0;
++        checked_sectors[i] = '{0, 0};
++        escaped_sectors[i] = '{0, 0};
++      end
+       for (int t = 0; t < TAGS; t++) begin
+         tags[t].state = TAG_FREE;
+         tags[t].command = -1;
+@@ -239,6 +262,7 @@
        for (int n = 0; n < NAMESPACES; n++) begin
          namespace_size_4k[n] = 1'b0;
          namespace_guard_64[n] = 1'b0;
@@ -419,7 +514,7 @@ diff -ruN a/tb/pi_ref_model.sv b/tb/pi_ref_model.sv
        end
        for (int c = 0; c < COMMAND_SLOTS; c++)
          commands[c].active = 1'b0;
-@@ -276,6 +295,7 @@
+@@ -276,6 +300,7 @@
        if (packet[0]) begin
          namespace_size_4k[packet[4:1]] = packet[5];
          namespace_guard_64[packet[4:1]] = packet[6];
@@ -427,7 +522,7 @@ diff -ruN a/tb/pi_ref_model.sv b/tb/pi_ref_model.sv
          return;
        end
        command = packet[8:1];
-@@ -284,6 +304,7 @@
+@@ -284,6 +309,7 @@
        commands[command].active = 1'b1;
        commands[command].size_4k = namespace_size_4k[space];
        commands[command].guard_64 = namespace_guard_64[space];
@@ -435,7 +530,7 @@ diff -ruN a/tb/pi_ref_model.sv b/tb/pi_ref_model.sv
        commands[command].first_slot = packet[22:13];
        commands[command].count = packet[32:23] + 1;
        commands[command].reference_check = packet[33];
-@@ -440,6 +461,8 @@
+@@ -440,6 +466,8 @@
        guard_64 = commands[command].guard_64;
        index = (slot - commands[command].first_slot + SECTOR_SLOTS) % SECTOR_SLOTS;
        flags = '0;
@@ -444,6 +539,18 @@ diff -ruN a/tb/pi_ref_model.sv b/tb/pi_ref_model.sv
        if (with_guard && commands[command].guard_check) begin
          logic [63:0] expected_guard;
          expected_guard = computed_guard(slot, guard_64, commands[command].size_4k);
+@@ -508,6 +536,11 @@
+       for (int i = 0; i < 4; i++)
+         if (flags[i])
+           flag_count[i]++;
++      if (complete) begin
++        checked_sectors[commands[owner].protection][commands[owner].guard_64]++;
++        if (escaped(slots[slot].pi, commands[owner].guard_64, commands[owner].protection))
++          escaped_sectors[commands[owner].protection][commands[owner].guard_64]++;
++      end
+       slots[slot].awaiting = 1'b0;
+       slots[slot].data_bytes = 0;
+       slots[slot].pi_received = 1'b0;
 diff -ruN a/tb/pi_traffic.sv b/tb/pi_traffic.sv
 --- a/tb/pi_traffic.sv
 +++ b/tb/pi_traffic.sv
