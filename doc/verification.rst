@@ -1199,9 +1199,13 @@ Not covered
 - Merges and waits of the bank scheduler happen in the random and workload
   runs but are seen only through the verdicts.
 - Commands of more than 256 sectors and nonzero reserved packet bits.
-  ``LANES`` = 2 is refused at elaboration. The random run draws no
-  protection types, and types 1 and 2 cannot be told apart at the ports,
-  because the type changes only the escape.
+  ``LANES`` = 2 is refused at elaboration. Types 1 and 2 cannot be told
+  apart at the ports, because the type changes only the escape.
+- In release 1.1 the random run's draws of transfer errors are unchanged,
+  but the escape draws shift its random sequence. Seeds 1 and 2 now give 425
+  verdicts, 4 of them with the transfer error flag, where the testbench of
+  release 1.0 gives 583 and 28. Type 3 with the 64-bit guard had 20 checked
+  sectors in that run.
 - Traffic that the interface forbids (beats for a slot that awaits nothing,
   metadata reads that do not end on a PI boundary, a command for a slot whose
   status has not left) is never sent.

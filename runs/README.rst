@@ -166,6 +166,15 @@ routing, DRC the router's own count of violations.
      - 0
      - 0 (sign-off deck 0)
      - 124,872 cells, 420 added, 0 moved, 18,917 um2, 57 %
+   * - both releases by ``make signoff`` from a clean checkout of f069c96
+       (same record, "Both releases by make signoff from a clean checkout")
+     - GDS of both, whole sign-off of both
+     - +59.7 and +28.9 (sign-off +63.2 and +37.3)
+     - 0
+     - +6.6 and +8.2 (sign-off +5.8 and +7.5)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS for release 1.0; SIGNOFF OPEN for release 1.1 (``equiv``)
 
 In the routed database of the earlier run (the row before the last): insertion delay at SS 271.8 ps mean and 304.2 ps
 max on ``core_clk`` (skew 74.7 ps), 130.9 ps mean and 135.0 ps max on

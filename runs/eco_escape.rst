@@ -170,7 +170,8 @@ The ``equiv`` check compares the ECO's netlist with ``files.synth``, the
 patched RTL resynthesized, and its solver stops at its conflict limit on the
 XOR trees of the 42 lane CRC registers, which the ECO keeps as the released
 synthesis built them and the new synthesis builds anew. A run of that check
-alone with ``patience`` raised from 3 to 12 left the same 42. The project's
+alone with ``patience`` raised from 3 to 12 left the same 42, and so did a
+run of it alone at commit f069c96 (342 s, same command version). The project's
 own proof (``make eco-equivalence``) takes the same two netlists register by
 register in about 10 s, and the patched synthesized netlist against the
 patched RTL in about 40 s, and the ``rtl`` check of the same run passes. The
@@ -181,6 +182,14 @@ After the whole run, the function checks ran again on the final testbench
 patch of commit 051746b (``--only lock,design,bench,coverage,mutants,gatesim``):
 all six passed, with 12 runs in 31.1 s, 100 % of lines and 99.76 % of
 branches, mutants 96.7 % and control mutants 90 %.
+
+The testbench patch of commit ab8d8a9 lets the random run draw the protection
+type and escape values (Braeburn-PI verification, "Release 1.1: escape
+values"). The same six
+checks on it (``--only lock,design,bench,coverage,mutants,gatesim -j 4``, 19
+minutes) all passed, with 12 runs in 34.2 s, 100 % of lines and 99.76 % of
+branches, mutants 96.7 % and control mutants 90 %. Its random run escaped 48
+of 176 checked sectors at type 1, 23 of 91 at type 2 and 21 of 85 at type 3.
 
 What failed on the way
 ----------------------
@@ -288,4 +297,36 @@ whole run of ``signoff run signoff/braeburn_pi.toml -j 6`` on it at commit
 The 17 recorded figures matched (setup +63.2 ps, hold +5.8 ps, 232.1 mW,
 107,939 synthesized cells). The one-sector throughput figure is new with the
 testbench run of finding W2, and ``signoff run --only bench --record`` wrote
-it (32 GB/s). The whole run was not repeated after that.
+it (32 GB/s). The run from a clean checkout below repeated it.
+
+Both releases by ``make signoff`` from a clean checkout
+-------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6`` ran on a clean clone of commit
+f069c96 with an empty build folder, one whole run after the other. Synthesis,
+the released layout, the ECO and both GDS took 15 minutes, and the released
+DEF, the ECO's DEF, its edit list and both synthesized netlists came out byte
+for byte those of the build above. The whole run of release 1.0 took 83
+minutes and the one of release 1.1 62 minutes::
+
+  SIGNOFF PASS braeburn_pi: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels
+  PASS  record       19 of 19 items passed, 0 s
+
+  OPEN  equiv        5 of 6 items passed, 485 s
+  PASS  frozen       7 of 7 items passed, 500 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN braeburn_pi_escape (not signed off): 30 passed; open: equiv;
+  not applicable: antenna, rebuilt, levels
+
+Every recorded figure of both runs matched ``runs/signoff.csv``: setup
++63.2 ps and +37.3 ps at SS, hold +5.8 ps and +7.5 ps at FF, 232.1 mW and
+232.2 mW, 107,939 and 108,143 synthesized cells. The ECO's run left the same
+42 lane CRC registers undecided, so its verdict is SIGNOFF OPEN by the
+pending row. The project's own checks that the target runs after each whole
+run passed on both layouts (slack, router, SLVT share, rules, floorplan and
+scan, clock report, scan shift, four-state reset, equivalence, and for the
+ECO its two-step equivalence and the 14 of 14 escape mutants), and both
+hand-off sets were written with 1,172 of 1,172 view arcs within 25 ps. The
+target ended with exit 0 after 173 minutes.
