@@ -33,14 +33,19 @@ ECO_LIBERTY = $(wildcard $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_*L
 
 eco-cones: $(ECO)/cones/edits.txt
 
-$(ECO)/cones/edits.txt: $(call stamp,eco-cones,scripts/eco_cones.py) $(LAYOUT)/6_final.v $(ECO_SYNTH_NETLIST)
+# the edit list keeps its date while its content stays, so that the ECO stage
+# runs again only for a new list; make reads its date after the comparison
+$(ECO)/cones/edits.txt: $(ECO)/cones/compared
+	[ -f $@ ] || { rm -f $<; $(MAKE) --no-print-directory $<; }
+
+$(ECO)/cones/compared: $(call stamp,eco-cones,scripts/eco_cones.py) $(LAYOUT)/6_final.v $(ECO_SYNTH_NETLIST)
 	mkdir -p $(@D)
 	python3 scripts/eco_cones.py $(LAYOUT)/6_final.v $(ECO_SYNTH_NETLIST) --lef $(ECO_LEFS) \
 	  --liberty $(ECO_LIBERTY) --edits $(@D)/edits.new > $(@D)/cones.txt 2>&1 \
 	  || { tail -n 20 $(@D)/cones.txt; exit 1; }
-	cmp -s $(@D)/edits.new $@ && touch -r $@ $(@D)/edits.new || true
-	mv $(@D)/edits.new $@
+	cmp -s $(@D)/edits.new $(@D)/edits.txt && rm $(@D)/edits.new || mv $(@D)/edits.new $(@D)/edits.txt
 	grep -v 'endpoint ' $(@D)/cones.txt
+	touch $@
 
 # the edits on the released routed database, then the final stage and the GDS as for the release
 ECO_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(ECO_LAYOUT) ROUTED_STAGE=5_patch ECO_START=$(LAYOUT)/6_final.odb \
