@@ -171,7 +171,13 @@ patched RTL resynthesized, and its solver stops at its conflict limit on the
 XOR trees of the 42 lane CRC registers, which the ECO keeps as the released
 synthesis built them and the new synthesis builds anew. A run of that check
 alone with ``patience`` raised from 3 to 12 left the same 42, and so did a
-run of it alone at commit f069c96 (342 s, same command version). The project's
+run of it alone at commit f069c96 (342 s, same command version). A scratch
+synthesis of the patched copy that followed the released synthesis's choice
+of operators (all 300 of them built alike, the released netlist byte for byte
+unchanged by the report that records them) still mapped those XOR trees
+differently, and the check left the same 42 undecided on it (239 s). That
+synthesis was not kept, because it also changed four gates of the edit list.
+The project's
 own proof (``make eco-equivalence``) takes the same two netlists register by
 register in about 10 s, and the patched synthesized netlist against the
 patched RTL in about 40 s, and the ``rtl`` check of the same run passes. The
