@@ -1015,8 +1015,9 @@ the other all-ones and one-bit-short tags of the cases above, and half of
 these also carry a guard or tag fault. With seeds 1 and 2 the bench reports
 48 of 176 checked sectors escaped at type 1, 23 of 91 at type 2 and 21 of 85
 at type 3 (4 of 20 with the 64-bit guard) in a sign-off run of the bench on
-the patched copy, and the same run built on the RTL of release 1.0 fails
-with 90 mismatches, the first a verdict of flags 0110 where 0000 is expected.
+the patched copy of commit ab8d8a9, and the same run, built in a scratch copy
+on the RTL of release 1.0, fails with 90 mismatches, the first a verdict of
+flags 0110 where 0000 is expected.
 
 On the RTL of release 1.0, which checks every sector, the five runs with
 escape cases failed on those cases alone, and the seven others passed (the
