@@ -13,7 +13,9 @@ rtl/pi_ingress_core.sv
 rtl/pi_ingress.sv
 rtl/pi_tag_state.sv
 rtl/pi_tag_map.sv
+rtl/pi_crc_granule_matrix.sv
 rtl/pi_crc_granule.sv
+rtl/pi_crc_step_matrix.sv
 rtl/pi_crc_shift_stage.sv
 rtl/pi_crc_lanes.sv
 rtl/pi_acc_bank.sv

@@ -7,65 +7,27 @@ module pi_crc_granule
   input  logic         scan_en,
   input  logic         in_load,
   input  logic [255:0] in_data,
-  input  logic         crc_load,
   input  logic [1:0]   crc_guard_64,
   output logic [63:0]  out_crc,
   output logic [63:0]  out_crc_upper
 );
 
-  logic         data_clk;
-  logic         crc_clk;
-  logic [255:0] data_16;
-  logic [255:0] data;
-  logic [255:0] data_middle;
-  logic [255:0] data_upper;
-  logic [63:0]  crc_16;
-  logic [63:0]  crc_64;
+  logic [63:0] crc_16;
+  logic [63:0] crc_64;
 
-  // The masked granule is held four times, one copy for the 16-bit rows and
-  // one for each third of the 64-bit rows, because each data bit enters
-  // about forty of the XOR trees.
-  pi_clock_gate u_data_gate (
-    .clk         (core_clk),
-    .enable      (in_load),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
+  pi_crc_granule_matrix #(
+    .FOLD (FOLD)
+  ) u_matrix (
+    .core_clk   (core_clk),
+    .scan_en    (scan_en),
+    .in_load    (in_load),
+    .in_data    (in_data),
+    .out_crc_16 (crc_16),
+    .out_crc_64 (crc_64)
   );
 
-  always_ff @(posedge data_clk) begin
-    data_16 <= in_data;
-    data <= in_data;
-    data_middle <= in_data;
-    data_upper <= in_data;
-  end
-
-  // raw crc of both formats
-  for (genvar row = 0; row < 64; row++) begin : g_row
-    localparam logic [255:0] MASK_16 = granule_row(row, 1'b0, FOLD);
-    localparam logic [255:0] MASK_64 = granule_row(row, 1'b1, FOLD);
-
-    assign crc_16[row] = ^(data_16 & MASK_16);
-
-    if (row < 21) begin : g_lower
-      assign crc_64[row] = ^(data & MASK_64);
-    end else if (row < 42) begin : g_middle
-      assign crc_64[row] = ^(data_middle & MASK_64);
-    end else begin : g_upper
-      assign crc_64[row] = ^(data_upper & MASK_64);
-    end
-  end
-
-  pi_clock_gate u_crc_gate (
-    .clk         (core_clk),
-    .enable      (crc_load),
-    .test_enable (scan_en),
-    .gated_clk   (crc_clk)
-  );
-
-  // the first shift stage takes the same split, each copy with its own select
-  always_ff @(posedge crc_clk) begin
-    out_crc <= crc_guard_64[0] ? crc_64 : crc_16;
-    out_crc_upper <= crc_guard_64[1] ? crc_64 : crc_16;
-  end
+  // format select, one for each copy that the first shift stage holds
+  assign out_crc = crc_guard_64[0] ? crc_64 : crc_16;
+  assign out_crc_upper = crc_guard_64[1] ? crc_64 : crc_16;
 
 endmodule

@@ -181,7 +181,6 @@ module pi_crc_lanes
       .scan_en       (scan_en),
       .in_load       (granule_load),
       .in_data       (granule_data[lane]),
-      .crc_load      (stage_valid[1]),
       .crc_guard_64  (granule_guard_64),
       .out_crc       (chain[0]),
       .out_crc_upper (chain_upper[0])
@@ -199,22 +198,25 @@ module pi_crc_lanes
         assign shift = stage_jump[POSITION][STEP];
       end
 
+      // each stage holds the value that it reads, loaded one position before it
       pi_crc_shift_stage #(
         .STEP  (STEP),
         .MERGE (LANES == 1 && stage == STAGES - 1),
-        .COPY  (stage != STAGES - 1)
+        .LAST  (stage == STAGES - 1)
       ) u_stage (
-        .core_clk      (core_clk),
-        .scan_en       (scan_en),
-        .in_load       (stage_valid[POSITION]),
-        .in_shift      (shift),
-        .in_guard_64   (stage_guard_64[POSITION]),
-        .in_merge      (stage_high[POSITION]),
-        .in_crc        (chain[stage]),
-        .in_crc_upper  (chain_upper[stage]),
-        .out_crc       (chain[stage+1]),
-        .out_crc_upper (chain_upper[stage+1])
+        .core_clk     (core_clk),
+        .scan_en      (scan_en),
+        .in_load      (stage_valid[POSITION-1]),
+        .out_load     (stage_valid[POSITION]),
+        .in_shift     (shift),
+        .in_guard_64  (stage_guard_64[POSITION]),
+        .in_merge     (stage_high[POSITION]),
+        .in_crc       (chain[stage]),
+        .in_crc_upper (chain_upper[stage]),
+        .out_crc      (chain[stage+1])
       );
+
+      assign chain_upper[stage+1] = chain[stage+1];
     end
 
     assign lane_crc[lane] = chain[STAGES];
