@@ -8,9 +8,11 @@ module pi_acc_check
   input  logic [9:0]     reference_offset,
   input  logic [15:0]    application_tag,
   input  context_t [1:0] contexts,
+  input  logic [1:0]     type_3,
   output logic           reference_error,
   output logic           application_error,
-  output logic           guard_check
+  output logic           guard_check,
+  output logic           escaped
 );
 
   logic [1:0] low_match;
@@ -19,6 +21,8 @@ module pi_acc_check
   logic [1:0] next_high;
   logic [1:0] reference_differs;
   logic [1:0] application_differs;
+  logic       application_all_ones;
+  logic       reference_all_ones;
 
   // The expected tag of sector n is the initial tag plus n, with n the slot
   // less the first slot. Its low ten bits match when the tag less the slot,
@@ -46,5 +50,13 @@ module pi_acc_check
   assign reference_error = pi && reference_differs[entry];
   assign application_error = pi && application_differs[entry];
   assign guard_check = pi && contexts[entry].guard_check;
+
+  // Escape values of the PI's own tags. The 8-byte format leaves the upper
+  // reference bits at zero, so only the low 32 count there. The escape is
+  // registered beside the checks and clears them where they are written,
+  // because the checks' own registers lie too far from these compares.
+  assign application_all_ones = &application_tag;
+  assign reference_all_ones = &reference_tag[31:0] && (!guard_64 || &reference_tag[47:32]);
+  assign escaped = pi && application_all_ones && (!type_3[entry] || reference_all_ones);
 
 endmodule

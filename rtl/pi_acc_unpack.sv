@@ -29,7 +29,8 @@ module pi_acc_unpack
   output logic [9:0]          second_slot,
   input  logic                take_first,
   input  logic                take_second,
-  output logic [2:0]          checks [2]
+  output logic [2:0]          checks [2],
+  output logic [1:0]          escapes
 );
 
   // position and count of a beat's PIs, kept apart from its data so that
@@ -71,8 +72,11 @@ module pi_acc_unpack
   logic         capture_valid;
   logic         capture_entry;
   context_t [1:0] contexts;
+  logic [1:0]     context_type_3;
   logic [2:0]   first_check;
   logic [2:0]   second_check;
+  logic         first_escape;
+  logic         second_escape;
   logic         release_current;
   logic         released_ready;
   logic         kept_ready;
@@ -358,6 +362,7 @@ module pi_acc_unpack
       contexts[capture_entry].initial_high_next <= ctx_data[72:35] + 38'd1;
       contexts[capture_entry].application_tag <= ctx_data[88:73];
       contexts[capture_entry].application_mask <= ctx_data[104:89];
+      context_type_3[capture_entry] <= ctx_data[105];
     end
   end
 
@@ -384,9 +389,11 @@ module pi_acc_unpack
     .reference_offset  (first_offset),
     .application_tag   (first_fields[63:48]),
     .contexts          (contexts),
+    .type_3            (context_type_3),
     .reference_error   (first_check[2]),
     .application_error (first_check[1]),
-    .guard_check       (first_check[0])
+    .guard_check       (first_check[0]),
+    .escaped           (first_escape)
   );
 
   pi_acc_check u_second_check (
@@ -397,14 +404,18 @@ module pi_acc_unpack
     .reference_offset  (second_offset),
     .application_tag   (second_fields[63:48]),
     .contexts          (contexts),
+    .type_3            (context_type_3),
     .reference_error   (second_check[2]),
     .application_error (second_check[1]),
-    .guard_check       (second_check[0])
+    .guard_check       (second_check[0]),
+    .escaped           (second_escape)
   );
 
   always_ff @(posedge core_clk) begin
     checks[0] <= first_check;
     checks[1] <= second_check;
+    escapes[0] <= first_escape;
+    escapes[1] <= second_escape;
   end
 
   always_ff @(posedge core_clk) begin

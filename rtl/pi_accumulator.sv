@@ -95,6 +95,7 @@ module pi_accumulator
   write_t                second_write;
   logic [7:0]            merged_count [4];
   logic [2:0]            checks [2];
+  logic [1:0]            escapes;
   logic                  take_lane;
   logic                  take_early;
   logic                  lane_taken_early;
@@ -188,7 +189,8 @@ module pi_accumulator
     .second_slot      (second_slot),
     .take_first       (take_first),
     .take_second      (take_second),
-    .checks           (checks)
+    .checks           (checks),
+    .escapes          (escapes)
   );
 
   // Walk steps wait here in a buffer of three, so the grant stays local and
@@ -285,7 +287,8 @@ module pi_accumulator
 
   // Write records, with the tag checks that the PI unpacker made a cycle
   // ahead. The merges take theirs straight from the registered candidates.
-  function automatic write_t write_record(input update_t record, input logic [2:0] check, input logic lane);
+  function automatic write_t write_record(input update_t record, input logic [2:0] check, input logic escaped,
+                                         input logic lane);
     write_t result;
     result.valid = record.valid && record.bank_op;
     result.lane = lane;
@@ -296,20 +299,20 @@ module pi_accumulator
     result.value = record.value;
     result.size_4k = record.size_4k;
     result.guard_64 = record.guard_64;
-    result.application_error = record.pi && check[1];
-    result.reference_error = record.pi && check[2];
-    result.guard_check = record.pi && check[0];
+    result.application_error = record.pi && check[1] && !escaped;
+    result.reference_error = record.pi && check[2] && !escaped;
+    result.guard_check = record.pi && check[0] && !escaped;
     result.command = record.command;
     return result;
   endfunction
 
   for (genvar i = 0; i < 2; i++) begin : g_issued
-    assign issued[i] = write_record(issue[i], checks[issue[i].pair], i[0]);
+    assign issued[i] = write_record(issue[i], checks[issue[i].pair], escapes[issue[i].pair], i[0]);
   end
 
-  assign lane_write = write_record(lane_record, 3'd0, 1'b0);
-  assign first_write = write_record(first_record, checks[0], 1'b0);
-  assign second_write = write_record(second_record, checks[1], 1'b0);
+  assign lane_write = write_record(lane_record, 3'd0, 1'b0, 1'b0);
+  assign first_write = write_record(first_record, checks[0], escapes[0], 1'b0);
+  assign second_write = write_record(second_record, checks[1], escapes[1], 1'b0);
 
   // tag ends, two cycles after issue
   always_ff @(posedge core_clk) begin

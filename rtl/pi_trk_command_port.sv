@@ -41,6 +41,7 @@ module pi_trk_command_port (
   logic            ready_next;
   logic [1:0]      namespace_format [16];
   logic [1:0]      format;
+  logic            namespace_type_3 [16];
 
   // Packet registers at the pins. The accumulator's context read holds a
   // command back in its cycle, and moves only the pointers. Four entries
@@ -99,17 +100,19 @@ module pi_trk_command_port (
     if (core_reset) begin
       for (int n = 0; n < 16; n++) begin
         namespace_format[n] <= 2'b00;
+        namespace_type_3[n] <= 1'b0;
       end
     end else if (head_valid && head_config) begin
       namespace_format[head[4:1]] <= {head[5], head[6]};
+      namespace_type_3[head[4:1]] <= head[8:7] == 2'd3;
     end
   end
 
-  // context write
+  // context write, with the type-3 bit in bit 105
   assign format = namespace_format[head[12:9]];
   assign write_request = head_valid && !head_config;
   assign write_command = head[8:1];
-  assign write_data = {23'd0, head[115:36], head[32:13], head[35], head[34], head[33], format};
+  assign write_data = {22'd0, namespace_type_3[head[12:9]], head[115:36], head[32:13], head[35], head[34], head[33], format};
 
   // The rest of the submission follows the context write by a cycle. Its
   // fields load every cycle, so that the accumulator's read reaches only the

@@ -514,6 +514,7 @@ module braeburn_pi_tb;
             $display("%0.3f ns vrd lane %0d slot %0d command %0d pass %0b flags %04b", $realtime, lane,
                      vrd_slot[10 * lane +: 10], vrd_command[8 * lane +: 8], vrd_pass[lane], vrd_flags[4 * lane +: 4]);
           measure_latency(vrd_slot[10 * lane +: 10], vrd_flags[4 * lane +: 4]);
+          traffic.check_verdict_outcome(vrd_slot[10 * lane +: 10], vrd_command[8 * lane +: 8], vrd_flags[4 * lane +: 4]);
           model.check_verdict(vrd_slot[10 * lane +: 10], vrd_command[8 * lane +: 8], vrd_pass[lane],
                               vrd_flags[4 * lane +: 4]);
         end
@@ -525,6 +526,7 @@ module braeburn_pi_tb;
         if (trace)
           $display("%0.3f ns sts command %0d status %04b", $realtime, sts_command, sts_status);
         model.check_status(sts_command, sts_status);
+        traffic.check_status_outcome(sts_command, sts_status);
         traffic.status_seen(sts_command);
       end
       if (command_taken || allocation_taken || vrd_valid !== 2'b00 || sts_valid === 1'b1)
@@ -1097,6 +1099,58 @@ module braeburn_pi_tb;
     end
   endtask
 
+  // Escape values against a namespace of the given type, every check on:
+  // the application tag alone, both tags, the reference tag alone and, with
+  // the 64-bit guard, the application tag with only the low 32 bits of the
+  // reference tag set. The first two carry a wrong guard.
+  function void add_escape_cases(int space, int protection);
+    int c;
+    bit type_3;
+    bit guard_64;
+    type_3 = protection == 3;
+    guard_64 = traffic.planned_guard_64[space];
+    c = traffic.add_command(space, guard_64 ? 5 : 4);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].reference_tag = 48'h5a5a_0000_1000;
+    traffic.set_fault(c, 0, FAULT_APPLICATION_ONES | FAULT_GUARD);
+    traffic.expect_flags(c, 0, type_3 ? 4'b0011 : 4'b0000);
+    traffic.set_fault(c, 1, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+    traffic.expect_flags(c, 1, 4'b0000);
+    traffic.set_fault(c, 2, FAULT_REFERENCE_ONES);
+    traffic.expect_flags(c, 2, 4'b0100);
+    traffic.expect_flags(c, 3, 4'b0000);
+    if (guard_64) begin
+      traffic.set_fault(c, 4, FAULT_APPLICATION_ONES | FAULT_REFERENCE_LOW_ONES);
+      traffic.expect_flags(c, 4, type_3 ? 4'b0110 : 4'b0000);
+    end
+    traffic.expect_status(c, type_3 ? 4'b0111 : 4'b0100);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_ANYWHERE);
+  endfunction
+
+  // Tags one bit short of an escape value, every check on and every sector
+  // with a wrong guard. Sectors 0 and 1 carry the application tags 0x7FFF and
+  // 0xFFFE with the reference tag all ones, and are checked at every type.
+  // Sectors 2 and 3 carry 0xFFFF with bit 31 or bit 0 of the reference tag
+  // clear, and are checked at type 3 only.
+  function void add_near_escape_cases(int space, int protection);
+    int c;
+    bit type_3;
+    type_3 = protection == 3;
+    c = traffic.add_command(space, 4);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].reference_tag = 48'h5a5a_0000_1000;
+    traffic.set_fault(c, 0, FAULT_APPLICATION_TOP_ZERO | FAULT_REFERENCE_ONES | FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0111);
+    traffic.set_fault(c, 1, FAULT_APPLICATION_BOTTOM_ZERO | FAULT_REFERENCE_ONES | FAULT_GUARD);
+    traffic.expect_flags(c, 1, 4'b0111);
+    traffic.set_fault(c, 2, FAULT_APPLICATION_ONES | FAULT_REFERENCE_TOP_ZERO | FAULT_GUARD);
+    traffic.expect_flags(c, 2, type_3 ? 4'b0111 : 4'b0000);
+    traffic.set_fault(c, 3, FAULT_APPLICATION_ONES | FAULT_REFERENCE_BOTTOM_ZERO | FAULT_GUARD);
+    traffic.expect_flags(c, 3, type_3 ? 4'b0111 : 4'b0000);
+    traffic.expect_status(c, 4'b0111);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_ANYWHERE);
+  endfunction
+
   // guard, application and reference tag errors against the check enables
   task automatic run_tag_checks();
     int faults[6];
@@ -1119,13 +1173,18 @@ module braeburn_pi_tb;
         traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_ANYWHERE);
       end
 
-    // tags that would escape a T10 check, and a mask of zero
+    // all-ones tags, which escape the type 1 namespaces 0 and 2, and a mask of zero
     c = traffic.add_command(0, 2);
     traffic.set_fault(c, 0, FAULT_ESCAPE_VALUES);
     traffic.set_fault(c, 1, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0000);
+    traffic.expect_flags(c, 1, 4'b0000);
+    traffic.expect_status(c, 4'b0000);
     traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
     c = traffic.add_command(2, 2);
     traffic.set_fault(c, 1, FAULT_ESCAPE_VALUES);
+    traffic.expect_flags(c, 1, 4'b0000);
+    traffic.expect_status(c, 4'b0000);
     traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
     c = traffic.add_command(0, 3);
     traffic.commands[c].application_mask = 16'h0000;
@@ -1143,6 +1202,108 @@ module braeburn_pi_tb;
     c = traffic.add_command(2, 3);
     traffic.commands[c].reference_tag = 48'h0000_ffff_ffff;
     traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_FIRST);
+    wait_idle(40000.0);
+
+    // escape values of types 1, 2 and 3 in both guard formats
+    traffic.add_configuration(8, 1'b0, 1'b0, 2);
+    traffic.add_configuration(9, 1'b0, 1'b1, 2);
+    traffic.add_configuration(10, 1'b0, 1'b0, 3);
+    traffic.add_configuration(11, 1'b0, 1'b1, 3);
+    traffic.add_configuration(12, 1'b1, 1'b1, 3);
+    add_escape_cases(0, 1);
+    add_escape_cases(2, 1);
+    add_escape_cases(8, 2);
+    add_escape_cases(9, 2);
+    add_escape_cases(10, 3);
+    add_escape_cases(11, 3);
+    add_near_escape_cases(0, 1);
+    add_near_escape_cases(2, 1);
+    add_near_escape_cases(8, 2);
+    add_near_escape_cases(9, 2);
+    add_near_escape_cases(10, 3);
+    add_near_escape_cases(11, 3);
+
+    // Tags one bit short of an escape value that equal the expected tags, so
+    // that the wrong guard is the only error of the sector.
+    begin
+      int spaces[12] = '{0, 2, 8, 9, 10, 10, 10, 10, 11, 11, 11, 11};
+      logic [15:0] applications[12] = '{16'h7fff, 16'hfffe, 16'hfffe, 16'h7fff, 16'h7fff, 16'hfffe, 16'hffff,
+                                        16'hffff, 16'h7fff, 16'hfffe, 16'hffff, 16'hffff};
+      logic [47:0] references[12] = '{48'h0000_0000_2000, 48'h0000_0000_2000, 48'h0000_0000_2000,
+                                      48'h0000_0000_2000, 48'h0000_ffff_ffff, 48'h0000_ffff_ffff,
+                                      48'h0000_7fff_ffff, 48'h0000_ffff_fffe, 48'hffff_ffff_ffff,
+                                      48'hffff_ffff_ffff, 48'hffff_7fff_ffff, 48'hffff_ffff_fffe};
+      foreach (spaces[i]) begin
+        c = traffic.add_command(spaces[i], 1);
+        traffic.commands[c].application_tag = applications[i];
+        traffic.commands[c].reference_tag = references[i];
+        traffic.set_fault(c, 0, FAULT_GUARD);
+        traffic.expect_flags(c, 0, 4'b0001);
+        traffic.expect_status(c, 4'b0001);
+        traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+      end
+    end
+
+    // 4096-byte sectors of type 3
+    c = traffic.add_command(12, 2);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.set_fault(c, 0, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+    traffic.set_fault(c, 1, FAULT_APPLICATION_ONES | FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0000);
+    traffic.expect_flags(c, 1, 4'b0011);
+    traffic.expect_status(c, 4'b0011);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+
+    // type 3 with the application tag check off
+    for (int space = 10; space < 12; space++) begin
+      c = traffic.add_command(space, 2);
+      traffic.commands[c].application_check = 1'b0;
+      traffic.commands[c].application_tag = 16'h1234;
+      traffic.set_fault(c, 0, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+      traffic.set_fault(c, 1, FAULT_APPLICATION_ONES | FAULT_GUARD);
+      traffic.expect_flags(c, 0, 4'b0000);
+      traffic.expect_flags(c, 1, 4'b0001);
+      traffic.expect_status(c, 4'b0001);
+      traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_FIRST);
+    end
+
+    // The mask plays no part: 0xFFFF escapes under a zero mask, and a tag
+    // that differs from 0xFFFF in masked bits only is checked.
+    c = traffic.add_command(0, 2);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].application_mask = 16'h0000;
+    traffic.set_fault(c, 0, FAULT_APPLICATION_ONES | FAULT_GUARD | FAULT_REFERENCE);
+    traffic.set_fault(c, 1, FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0000);
+    traffic.expect_flags(c, 1, 4'b0001);
+    traffic.expect_status(c, 4'b0001);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+    c = traffic.add_command(8, 2);
+    traffic.commands[c].application_tag = 16'hffff;
+    traffic.commands[c].application_mask = 16'hff0f;
+    traffic.set_fault(c, 0, FAULT_APPLICATION_MASKED | FAULT_GUARD);
+    traffic.set_fault(c, 1, FAULT_APPLICATION_ONES | FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0001);
+    traffic.expect_flags(c, 1, 4'b0000);
+    traffic.expect_status(c, 4'b0001);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+
+    // an expected reference tag with all bits set escapes nothing
+    c = traffic.add_command(11, 3);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].reference_tag = 48'hffff_ffff_fffe;
+    traffic.set_fault(c, 1, FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0000);
+    traffic.expect_flags(c, 1, 4'b0001);
+    traffic.expect_flags(c, 2, 4'b0000);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+    c = traffic.add_command(10, 2);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].reference_tag = 48'h1234_ffff_fffe;
+    traffic.set_fault(c, 1, FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0000);
+    traffic.expect_flags(c, 1, 4'b0001);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
     wait_idle(40000.0);
 
     kinds = 0;
@@ -1270,6 +1431,30 @@ module braeburn_pi_tb;
         while (!traffic.reads[read].done)
           @(posedge core_clk);
     end
+
+    // Escaped sectors with a wrong guard in a command that ends in error,
+    // at type 1 and at type 3. The error read waits 20 host cycles, so
+    // sectors 0 and 1 pass before the walk and the walk fails 2 and 3.
+    wait_idle(20000.0);
+    traffic.beat_policy = BEATS_IN_ORDER;
+    traffic.add_configuration(9, 1'b0, 1'b1, 3);
+    for (int pass = 0; pass < 2; pass++) begin
+      c = traffic.add_command(pass == 0 ? 0 : 9, 4);
+      place_command(c, 24, 120);
+      traffic.commands[c].application_tag = 16'h1234;
+      for (int n = 0; n < 4; n++) begin
+        traffic.set_fault(c, n, (pass == 0 ? FAULT_APPLICATION_ONES : FAULT_ESCAPE_VALUES) | FAULT_GUARD);
+        traffic.expect_flags(c, n, n < 2 ? 4'b0000 : 4'b1000);
+      end
+      traffic.expect_status(c, 4'b1000);
+      void'(traffic.add_data(c, 0, 1023));
+      void'(traffic.add_metadata(c, 0, 3, 0));
+      r = traffic.add_data(c, 1024, 2047);
+      traffic.reads[r].pause = 20;
+      traffic.fail_read(r, 1);
+      traffic.finish_command(c);
+      wait_idle(10000.0);
+    end
   endtask
 
   // reallocation at the first allowed cycle (R3); a short command behind a long command's walk
@@ -1381,6 +1566,39 @@ module braeburn_pi_tb;
         @(posedge core_clk);
       traffic.release_group(GROUP_LATER);
     end
+
+    // The type of namespace 8 changes in the cycle after its first command
+    // and between each two later ones, and every beat waits for the last
+    // packet. Sector 0 carries the application tag escape alone and sector
+    // 1 both tags all ones, each with a wrong guard. A field of 0 is type 1.
+    begin
+      int types[5] = '{1, 3, 0, 3, 2};
+      int first_packet;
+      wait_idle(40000.0);
+      first_read = traffic.read_count;
+      first_packet = submission_cycles.size();
+      foreach (types[i]) begin
+        int f;
+        if (i > 0)
+          traffic.add_configuration(8, 1'b0, 1'b0, types[i]);
+        f = traffic.add_command(8, 2);
+        traffic.commands[f].application_tag = 16'h1234;
+        traffic.set_fault(f, 0, FAULT_APPLICATION_ONES | FAULT_GUARD);
+        traffic.set_fault(f, 1, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+        traffic.expect_flags(f, 0, types[i] == 3 ? 4'b0011 : 4'b0000);
+        traffic.expect_flags(f, 1, 4'b0000);
+        traffic.expect_status(f, types[i] == 3 ? 4'b0011 : 4'b0000);
+        traffic.plan_reads(f, SPLIT_SECTORS, 1, PI_ANYWHERE);
+      end
+      traffic.hold_group(GROUP_HOLD);
+      for (int r = first_read; r < traffic.read_count; r++)
+        traffic.reads[r].wait_group = GROUP_HOLD;
+      while (traffic.submissions.size() != 0)
+        @(posedge core_clk);
+      traffic.release_group(GROUP_HOLD);
+      if (submission_cycles[first_packet + 1] != submission_cycles[first_packet] + 1)
+        fail("the configuration of namespace 8 was not taken in the cycle after its first command");
+    end
   endtask
 
   // core reset alone in mid-traffic, short and long (R4, R5)
@@ -1394,7 +1612,7 @@ module braeburn_pi_tb;
       int old_large;
       int old_small;
       int c;
-      traffic.add_configuration(2, 1'b1, 1'b1);
+      traffic.add_configuration(2, 1'b1, 1'b1, 3);
       traffic.add_configuration(4, 1'b0, 1'b1);
       old_large = traffic.add_command(2, 4);
       place_command(old_large, 10, 200);
@@ -1408,9 +1626,16 @@ module braeburn_pi_tb;
       pulse_core_reset(widths[pass]);
       wait_core(6);
 
-      // namespace 2 is back to 512-byte sectors with the 16-bit guard
+      // Namespace 2 is back to 512-byte sectors with the 16-bit guard and
+      // type 1, so the application tag escapes its sectors' wrong guards.
       c = traffic.add_command(2, 4);
       place_command(c, 10, 200);
+      traffic.commands[c].application_tag = 16'h1234;
+      for (int n = 0; n < 4; n++) begin
+        traffic.set_fault(c, n, FAULT_APPLICATION_ONES | FAULT_GUARD);
+        traffic.expect_flags(c, n, 4'b0000);
+      end
+      traffic.expect_status(c, 4'b0000);
       traffic.plan_reads(c, SPLIT_RANDOM, 1, PI_LAST);
       c = traffic.add_command(4, 16);
       place_command(c, 11, 300);
@@ -1563,21 +1788,93 @@ module braeburn_pi_tb;
         wait_idle(20000.0);
       end
     end
+
+    // Namespace 8 keeps type 3 through a host reset, both for a command
+    // taken before it, whose reads are allocated only after it, and for one
+    // taken after it.
+    begin
+      int commands[2];
+      int first_read;
+      traffic.add_configuration(8, 1'b0, 1'b0, 3);
+      first_read = traffic.read_count;
+      for (int i = 0; i < 2; i++) begin
+        commands[i] = traffic.add_command(8, 2);
+        traffic.commands[commands[i]].application_tag = 16'h1234;
+        traffic.set_fault(commands[i], 0, FAULT_APPLICATION_ONES | FAULT_GUARD);
+        traffic.set_fault(commands[i], 1, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+        traffic.expect_flags(commands[i], 0, 4'b0011);
+        traffic.expect_flags(commands[i], 1, 4'b0000);
+        traffic.expect_status(commands[i], 4'b0011);
+        traffic.plan_reads(commands[i], SPLIT_SECTORS, 1, PI_LAST);
+        if (i == 0) begin
+          for (int r = first_read; r < traffic.read_count; r++)
+            traffic.reads[r].allocate_group = GROUP_LATER;
+          traffic.hold_group(GROUP_LATER);
+          while (traffic.commands[commands[0]].state != COMMAND_ACCEPTED)
+            @(posedge core_clk);
+          wait_core(8);
+          pulse_host_reset(0.5);
+          while (host_reset_open || cpl_blocked || watch_first_beat)
+            @(posedge host_clk);
+          traffic.release_group(GROUP_LATER);
+        end
+      end
+    end
   endtask
 
   // draws one at a time, since a simulator may evaluate arguments in any order
   function void random_configuration(int namespace_id);
     bit size_4k;
     bit guard_64;
+    int protection;
     size_4k = traffic.random.chance(50);
     guard_64 = traffic.random.chance(50);
-    traffic.add_configuration(namespace_id, size_4k, guard_64);
+    protection = traffic.random.below(4);
+    traffic.add_configuration(namespace_id, size_4k, guard_64, protection);
+  endfunction
+
+  // Types 2 and 3 in both guard formats on namespaces 4 to 7, from a random
+  // one on, because the draws between commands alone often leave one out.
+  function void configure_types();
+    int first;
+    first = traffic.random.below(4);
+    for (int k = 0; k < 4; k++) begin
+      bit size_4k;
+      size_4k = traffic.random.chance(50);
+      traffic.add_configuration(4 + (first + k) % 4, size_4k, k % 2 == 1, 2 + k / 2);
+    end
+  endfunction
+
+  // The escape values in half of the draws and near values in the others,
+  // half of either with a guard or tag fault as well. An all-ones tag
+  // overwrites a fault in the same tag.
+  function int random_escape_fault();
+    int near[7] = '{FAULT_APPLICATION_ONES, FAULT_REFERENCE_ONES, FAULT_APPLICATION_ONES | FAULT_REFERENCE_LOW_ONES,
+                    FAULT_APPLICATION_ONES | FAULT_REFERENCE_TOP_ZERO,
+                    FAULT_APPLICATION_ONES | FAULT_REFERENCE_BOTTOM_ZERO,
+                    FAULT_APPLICATION_TOP_ZERO | FAULT_REFERENCE_ONES,
+                    FAULT_APPLICATION_BOTTOM_ZERO | FAULT_REFERENCE_ONES};
+    int fault;
+    if (traffic.random.chance(50))
+      fault = FAULT_ESCAPE_VALUES;
+    else
+      fault = near[traffic.random.below(7)];
+    if (traffic.random.chance(50))
+      fault |= traffic.random.range(1, 15);
+    return fault;
+  endfunction
+
+  function void report_escapes();
+    for (int protection = 1; protection < 4; protection++)
+      $display("escaped sectors of type %0d: %0d of %0d with the 16-bit guard, %0d of %0d with the 64-bit guard",
+               protection, model.escaped_sectors[protection][0], model.checked_sectors[protection][0],
+               model.escaped_sectors[protection][1], model.checked_sectors[protection][1]);
   endfunction
 
   // random traffic with bank and slot collisions
   task automatic run_random();
     configure_formats();
-    random_configuration(4 + traffic.random.below(4));
+    configure_types();
     traffic.random_slots = 1'b1;
     traffic.tag_policy = traffic.random.below(2) ? TAGS_LAST_FREED : TAGS_RANDOM;
     begin
@@ -1607,6 +1904,8 @@ module braeburn_pi_tb;
       for (int n = 0; n < traffic.commands[c].count; n++)
         if (traffic.random.chance(12))
           traffic.set_fault(c, n, traffic.random.range(1, 15));
+        else if (traffic.random.chance(40))
+          traffic.set_fault(c, n, random_escape_fault());
       traffic.page_offset = 4 * traffic.random.range(1, 1023);
       split = traffic.random.below(3);
       metadata_reads = traffic.random.range(1, 3);
@@ -2116,6 +2415,11 @@ module braeburn_pi_tb;
     wait_idle(60000.0);
     wait_core(400);
     model.final_check();
+    if (traffic.outcomes_stated > 0)
+      $display("outcomes stated by the cases: %0d, checked: %0d", traffic.outcomes_stated, traffic.outcomes_checked);
+    if (traffic.outcomes_checked != traffic.outcomes_stated)
+      fail($sformatf("%0d of the outcomes stated by the cases were not seen",
+                     traffic.outcomes_stated - traffic.outcomes_checked));
     if (command_stalls > 0)
       $display("cmd_ready low outside a core reset %0d times, %0d cycles in all", command_stalls,
                command_stall_cycles);
@@ -2212,12 +2516,14 @@ module braeburn_pi_tb;
           for (int n = 0; n < NAMESPACES; n++) begin
             traffic.planned_size_4k[n] = model.namespace_size_4k[n];
             traffic.planned_guard_64[n] = model.namespace_guard_64[n];
+            traffic.planned_protection[n] = model.namespace_protection[n];
           end
           if (next < seed + seeds) begin
             $display("seed %0d", next);
             run_random();
           end
           else begin
+            report_escapes();
             $display("bank 0, seed %0d", contended_seed);
             run_contended();
           end

@@ -29,6 +29,11 @@ package pi_ref_model;
     return guard_64 ? 16 : 8;
   endfunction
 
+  // a type field of 0 is taken as type 1
+  function automatic int protection_type(logic [1:0] field);
+    return field == 2'd0 ? 1 : int'(field);
+  endfunction
+
   function automatic int windows_per_sector(bit size_4k);
     return sector_size(size_4k) / 64;
   endfunction
@@ -131,6 +136,17 @@ package pi_ref_model;
     return value;
   endfunction
 
+  // escape values of the command's protection type
+  function automatic bit escaped(logic [127:0] pi, bit guard_64, int protection);
+    logic [47:0] reference;
+    if (pi_application_tag(pi, guard_64) != 16'hffff)
+      return 1'b0;
+    if (protection != 3)
+      return 1'b1;
+    reference = pi_reference_tag(pi, guard_64);
+    return guard_64 ? reference == '1 : reference[31:0] == '1;
+  endfunction
+
   // slot arithmetic of the tag port
   function automatic int data_slot(int first_slot, int start, int offset, bit size_4k);
     return (first_slot + (start + offset) / windows_per_sector(size_4k)) % SECTOR_SLOTS;
@@ -166,6 +182,7 @@ package pi_ref_model;
     bit active;
     bit size_4k;
     bit guard_64;
+    int protection;
     bit reference_check;
     bit application_check;
     bit guard_check;
@@ -199,6 +216,7 @@ package pi_ref_model;
     int mismatches;
     bit namespace_size_4k[NAMESPACES];
     bit namespace_guard_64[NAMESPACES];
+    int namespace_protection[NAMESPACES];
     command_t commands[COMMAND_SLOTS];
     tag_t tags[TAGS];
     slot_t slots[SECTOR_SLOTS];
@@ -212,6 +230,8 @@ package pi_ref_model;
     int status_count;
     int dropped_beats;
     int commands_accepted;
+    int checked_sectors[4][2];
+    int escaped_sectors[4][2];
 
     function new();
       mismatches = 0;
@@ -220,8 +240,11 @@ package pi_ref_model;
       status_count = 0;
       dropped_beats = 0;
       commands_accepted = 0;
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 4; i++) begin
         flag_count[i] = 0;
+        checked_sectors[i] = '{0, 0};
+        escaped_sectors[i] = '{0, 0};
+      end
       for (int t = 0; t < TAGS; t++) begin
         tags[t].state = TAG_FREE;
         tags[t].command = -1;
@@ -239,6 +262,7 @@ package pi_ref_model;
       for (int n = 0; n < NAMESPACES; n++) begin
         namespace_size_4k[n] = 1'b0;
         namespace_guard_64[n] = 1'b0;
+        namespace_protection[n] = 1;
       end
       for (int c = 0; c < COMMAND_SLOTS; c++)
         commands[c].active = 1'b0;
@@ -276,6 +300,7 @@ package pi_ref_model;
       if (packet[0]) begin
         namespace_size_4k[packet[4:1]] = packet[5];
         namespace_guard_64[packet[4:1]] = packet[6];
+        namespace_protection[packet[4:1]] = protection_type(packet[8:7]);
         return;
       end
       command = packet[8:1];
@@ -284,6 +309,7 @@ package pi_ref_model;
       commands[command].active = 1'b1;
       commands[command].size_4k = namespace_size_4k[space];
       commands[command].guard_64 = namespace_guard_64[space];
+      commands[command].protection = namespace_protection[space];
       commands[command].first_slot = packet[22:13];
       commands[command].count = packet[32:23] + 1;
       commands[command].reference_check = packet[33];
@@ -440,6 +466,8 @@ package pi_ref_model;
       guard_64 = commands[command].guard_64;
       index = (slot - commands[command].first_slot + SECTOR_SLOTS) % SECTOR_SLOTS;
       flags = '0;
+      if (escaped(slots[slot].pi, guard_64, commands[command].protection))
+        return flags;
       if (with_guard && commands[command].guard_check) begin
         logic [63:0] expected_guard;
         expected_guard = computed_guard(slot, guard_64, commands[command].size_4k);
@@ -508,6 +536,11 @@ package pi_ref_model;
       for (int i = 0; i < 4; i++)
         if (flags[i])
           flag_count[i]++;
+      if (complete) begin
+        checked_sectors[commands[owner].protection][commands[owner].guard_64]++;
+        if (escaped(slots[slot].pi, commands[owner].guard_64, commands[owner].protection))
+          escaped_sectors[commands[owner].protection][commands[owner].guard_64]++;
+      end
       slots[slot].awaiting = 1'b0;
       slots[slot].data_bytes = 0;
       slots[slot].pi_received = 1'b0;

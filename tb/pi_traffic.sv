@@ -14,6 +14,16 @@ package pi_traffic;
   localparam int FAULT_APPLICATION_MASKED = 4;
   localparam int FAULT_REFERENCE = 8;
   localparam int FAULT_ESCAPE_VALUES = 16;
+  localparam int FAULT_APPLICATION_ONES = 32;
+  localparam int FAULT_REFERENCE_ONES = 64;
+  localparam int FAULT_REFERENCE_LOW_ONES = 128;
+  localparam int FAULT_APPLICATION_TOP_ZERO = 256;
+  localparam int FAULT_APPLICATION_BOTTOM_ZERO = 512;
+  localparam int FAULT_REFERENCE_TOP_ZERO = 1024;
+  localparam int FAULT_REFERENCE_BOTTOM_ZERO = 2048;
+
+  // no outcome stated for a sector or command
+  localparam int NO_OUTCOME = -1;
 
   // place of the metadata reads among a command's data reads
   localparam int PI_FIRST = 0;
@@ -112,6 +122,7 @@ package pi_traffic;
     int namespace_id;
     bit size_4k;
     bit guard_64;
+    int protection;
     int count;
     bit reference_check;
     bit application_check;
@@ -124,6 +135,7 @@ package pi_traffic;
     int last_read;
     longint accept_cycle;
     longint first_allocation_cycle;
+    int status_outcome;
   } plan_command_t;
 
   typedef struct {
@@ -187,12 +199,16 @@ package pi_traffic;
     plan_read_t reads[MAX_READS];
     int read_count;
     int sector_fault[MAX_SECTORS];
+    int sector_outcome[MAX_SECTORS];
     logic [127:0] sector_pi[MAX_SECTORS];
     int sector_count;
     int group_pending[GROUPS];
     int plan_of_slot[COMMAND_SLOTS];
     bit planned_size_4k[NAMESPACES];
     bit planned_guard_64[NAMESPACES];
+    int planned_protection[NAMESPACES];
+    int outcomes_stated;
+    int outcomes_checked;
 
     submission_t submissions[$];
     int allocations[$];
@@ -229,6 +245,8 @@ package pi_traffic;
       command_count = 0;
       read_count = 0;
       sector_count = 0;
+      outcomes_stated = 0;
+      outcomes_checked = 0;
       for (int g = 0; g < GROUPS; g++)
         group_pending[g] = 0;
       for (int c = 0; c < COMMAND_SLOTS; c++)
@@ -236,6 +254,7 @@ package pi_traffic;
       for (int n = 0; n < NAMESPACES; n++) begin
         planned_size_4k[n] = 1'b0;
         planned_guard_64[n] = 1'b0;
+        planned_protection[n] = 1;
       end
       for (int t = 0; t < TAGS; t++)
         tag_busy[t] = 1'b0;
@@ -291,7 +310,7 @@ package pi_traffic;
     endfunction
 
     // submissions
-    function void add_configuration(int namespace_id, bit size_4k, bit guard_64);
+    function void add_configuration(int namespace_id, bit size_4k, bit guard_64, int protection = 0);
       submission_t item;
       item.configuration = 1'b1;
       item.packet = '0;
@@ -299,10 +318,12 @@ package pi_traffic;
       item.packet[4:1] = 4'(namespace_id);
       item.packet[5] = size_4k;
       item.packet[6] = guard_64;
+      item.packet[8:7] = 2'(protection);
       item.command = -1;
       submissions.push_back(item);
       planned_size_4k[namespace_id] = size_4k;
       planned_guard_64[namespace_id] = guard_64;
+      planned_protection[namespace_id] = protection_type(2'(protection));
     endfunction
 
     function int add_command(int namespace_id, int count);
@@ -315,6 +336,7 @@ package pi_traffic;
       commands[c].namespace_id = namespace_id;
       commands[c].size_4k = planned_size_4k[namespace_id];
       commands[c].guard_64 = planned_guard_64[namespace_id];
+      commands[c].protection = planned_protection[namespace_id];
       commands[c].count = count;
       commands[c].reference_check = 1'b1;
       commands[c].application_check = 1'b1;
@@ -327,8 +349,11 @@ package pi_traffic;
       commands[c].last_read = -1;
       commands[c].accept_cycle = -1;
       commands[c].first_allocation_cycle = -1;
-      for (int n = 0; n < count; n++)
+      commands[c].status_outcome = NO_OUTCOME;
+      for (int n = 0; n < count; n++) begin
         sector_fault[sector_count + n] = 0;
+        sector_outcome[sector_count + n] = NO_OUTCOME;
+      end
       sector_count += count;
       item.configuration = 1'b0;
       item.packet = '0;
@@ -339,6 +364,47 @@ package pi_traffic;
 
     function void set_fault(int c, int sector, int fault);
       sector_fault[commands[c].first_sector + sector] = fault;
+    endfunction
+
+    // outcomes written down by a case, checked apart from the model
+    function void expect_flags(int c, int sector, logic [3:0] flags);
+      sector_outcome[commands[c].first_sector + sector] = int'(flags);
+      outcomes_stated++;
+    endfunction
+
+    function void expect_status(int c, logic [3:0] status);
+      commands[c].status_outcome = int'(status);
+      outcomes_stated++;
+    endfunction
+
+    function void check_verdict_outcome(int slot, int command_slot, logic [3:0] flags);
+      int c;
+      int sector;
+      int outcome;
+      c = plan_of_slot[command_slot];
+      if (c < 0 || commands[c].state != COMMAND_ACCEPTED)
+        return;
+      sector = (slot - commands[c].first_slot + SECTOR_SLOTS) % SECTOR_SLOTS;
+      if (sector >= commands[c].count)
+        return;
+      outcome = sector_outcome[commands[c].first_sector + sector];
+      if (outcome == NO_OUTCOME)
+        return;
+      outcomes_checked++;
+      if (flags !== 4'(outcome))
+        fail($sformatf("verdict slot %0d command %0d (sector %0d, type %0d) flags %04b, the case expects %04b", slot,
+                       command_slot, sector, commands[c].protection, flags, 4'(outcome)));
+    endfunction
+
+    function void check_status_outcome(int command_slot, logic [3:0] status);
+      int c;
+      c = plan_of_slot[command_slot];
+      if (c < 0 || commands[c].state != COMMAND_ACCEPTED || commands[c].status_outcome == NO_OUTCOME)
+        return;
+      outcomes_checked++;
+      if (status !== 4'(commands[c].status_outcome))
+        fail($sformatf("status command %0d (type %0d) %04b, the case expects %04b", command_slot,
+                       commands[c].protection, status, 4'(commands[c].status_outcome)));
     endfunction
 
     function bit run_free(int first, int count);
@@ -431,9 +497,10 @@ package pi_traffic;
       commands[c].state = COMMAND_ACCEPTED;
       commands[c].accept_cycle = cycle;
       plan_of_slot[slot] = c;
-      if (model.commands[slot].size_4k != commands[c].size_4k || model.commands[slot].guard_64 != commands[c].guard_64)
-        fail($sformatf("bench: command %0d was planned as size_4k %0b guard_64 %0b", slot, commands[c].size_4k,
-                       commands[c].guard_64));
+      if (model.commands[slot].size_4k != commands[c].size_4k || model.commands[slot].guard_64 != commands[c].guard_64
+          || model.commands[slot].protection != commands[c].protection)
+        fail($sformatf("bench: command %0d was planned as size_4k %0b guard_64 %0b type %0d", slot,
+                       commands[c].size_4k, commands[c].guard_64, commands[c].protection));
       size = sector_size(commands[c].size_4k);
       for (int n = 0; n < commands[c].count; n++) begin
         logic [63:0] crc;
@@ -461,6 +528,24 @@ package pi_traffic;
           application = 16'hffff;
           reference = '1;
         end
+        if (fault & FAULT_APPLICATION_ONES)
+          application = 16'hffff;
+        if (fault & FAULT_REFERENCE_ONES)
+          reference = '1;
+
+        // the low 32 bits set, bit 32 clear
+        if (fault & FAULT_REFERENCE_LOW_ONES)
+          reference = 48'hfffe_ffff_ffff;
+
+        // all bits set but one, bit 31 being the top of the 16-bit guard's 32-bit tag
+        if (fault & FAULT_APPLICATION_TOP_ZERO)
+          application = 16'h7fff;
+        if (fault & FAULT_APPLICATION_BOTTOM_ZERO)
+          application = 16'hfffe;
+        if (fault & FAULT_REFERENCE_TOP_ZERO)
+          reference = 48'hffff_7fff_ffff;
+        if (fault & FAULT_REFERENCE_BOTTOM_ZERO)
+          reference = 48'hffff_ffff_fffe;
         sector_pi[commands[c].first_sector + n] = pack_pi(crc, application, reference, guard_64);
       end
     endfunction
@@ -822,6 +907,7 @@ package pi_traffic;
       for (int n = 0; n < NAMESPACES; n++) begin
         planned_size_4k[n] = 1'b0;
         planned_guard_64[n] = 1'b0;
+        planned_protection[n] = 1;
       end
     endfunction
 
