@@ -51,15 +51,30 @@ foreach line [split [read $list] \n] {
 close $list
 read_rtl -top braeburn_pi -parameter LANES=$lanes $files
 
+# The lane XOR datapath is built apart, each matrix once with the times at its ports that the
+# committed border file holds, so that a change elsewhere leaves its gates as they are and an ECO's
+# netlist can be proved against a new synthesis. The rest stays flat.
+set datapath {pi_crc_granule_matrix pi_crc_step_matrix}
+set_keep_hierarchy -ports $datapath
+
 read_sdc -read_dir /opt/signoff constraints/braeburn_pi.func.sdc
 
-synthesize -stages $out_dir/stages
+set borders tools/lane_borders.txt
+if {[info exists ::env(SYNTH_BORDERS)]} {
+  set borders $::env(SYNTH_BORDERS)
+}
+if {$borders ne "" && [file exists $borders]} {
+  synthesize -stages $out_dir/stages -content_names -borders $borders
+} else {
+  synthesize -stages $out_dir/stages -content_names
+}
 
 # reports
 report_results > $out_dir/results.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cell_usage.txt
+report_borders > $out_dir/borders.txt
 
 # counts by kind and threshold
 set total 0
@@ -98,4 +113,4 @@ puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $total}]]
 puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
 close $summary
 
-write_netlist $out_dir/braeburn_pi.v
+write_netlist -flat -paths $out_dir/braeburn_pi.v

@@ -30,6 +30,38 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS) $(LANES_FILE))
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
 	cat $(@D)/counts.txt
 
+# The border times of the lane datapath, committed so that a later synthesis builds its matrices
+# as this one did. Renew them with make synth-borders after a change of the datapath or its ports.
+synth-borders: $(SYNTH_NETLIST)
+	cp $(SYNTH_DIR)/borders.txt tools/lane_borders.txt
+
+# The lane datapath's gates as synthesized from another commit's RTL, against this checkout's, by
+# this script and border file, each at two thread counts. The default is the commit whose RTL is
+# release 1.0's function in the datapath modules of release 2.0.
+COMPARE_COMMIT ?= 6d0221e
+COMPARE_DIR := $(BUILD)/datapath_compare
+COMPARE_THREADS := 4 8
+DATAPATH_CELLS = python3 scripts/datapath_cells.py --prefix 'u_lanes\.g_lane\[[0-9]+\]\..*u_matrix\.'
+
+.PHONY: synth-borders datapath-compare
+datapath-compare:
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)/source/tools
+	git archive $(COMPARE_COMMIT) rtl constraints | tar -x -C $(COMPARE_DIR)/source
+	cp tools/lane_borders.txt $(COMPARE_DIR)/source/tools/
+	for threads in $(COMPARE_THREADS); do \
+	  (cd $(COMPARE_DIR)/source && $(SYNTH) $(CURDIR)/tools/synth.tcl $(abspath $(COMPARE_DIR))/other_$$threads $(LANES) $$threads \
+	    > $(abspath $(COMPARE_DIR))/other_$$threads.log 2>&1) || { tail -n 20 $(COMPARE_DIR)/other_$$threads.log; exit 1; }; \
+	  $(SYNTH) tools/synth.tcl $(COMPARE_DIR)/this_$$threads $(LANES) $$threads > $(COMPARE_DIR)/this_$$threads.log 2>&1 \
+	    || { tail -n 20 $(COMPARE_DIR)/this_$$threads.log; exit 1; }; \
+	done
+	for netlist in this_8 other_4 other_8; do \
+	  $(DATAPATH_CELLS) $(COMPARE_DIR)/this_4/$(DESIGN).v $(COMPARE_DIR)/$$netlist/$(DESIGN).v || exit 1; \
+	done
+	for netlist in this_4 this_8 other_4 other_8; do \
+	  echo "$$netlist: $$(grep '^cells ' $(COMPARE_DIR)/$$netlist/counts.txt)"; \
+	done
+
 # testbench
 BENCH_DIR := $(BUILD)/bench
 design_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
