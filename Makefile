@@ -27,13 +27,11 @@ stamp = $(shell mkdir -p $(STAMPS); \
 all: place
 
 help:
-	@echo "targets: synth place layout handoff handoff-release bench equivalence model check-floorplan signoff-function signoff-early signoff ci clean"
-	@echo "release 1.1: eco eco-src eco-synth eco-cones eco-layout eco-final eco-checks eco-signoff-function eco-equivalence handoff-escape"
+	@echo "targets: synth place layout handoff bench equivalence model check-floorplan spare-table datapath-compare signoff-function signoff-early signoff ci clean"
 
 include tools/tools.mk
 include tools/verify.mk
 include flow/flow.mk
-include flow/eco.mk
 -include protocol/model.mk
 
 # sign-off: every run gets its own folder, since a run empties it
@@ -68,12 +66,10 @@ endef
 check-route: $(LAYOUT)/6_final.odb
 	$(call route_check,$(LAYOUT)/5_route.log $(LAYOUT)/5_eco.log)
 
-# the whole level from a clean checkout to GDS, then sign-off and the project's own checks, for
-# release 1.0 and for the ECO of release 1.1 on its layout
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
-SIGNOFF_FLAGS ?=
+# the whole level from a clean checkout to GDS, then the release run of sign-off, the project's own
+# checks and the hand-off set; SIGNOFF_FLAGS="--release --record" renews runs/signoff.csv
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 4
-ECO_CONFIG := signoff/$(DESIGN)_escape.toml
 
 # sign_off CONFIG, RUN NAME
 define sign_off
@@ -83,7 +79,7 @@ echo "sign-off run $(2) took $$(( ($$(date +%s) - start) / 60 )) minutes" | tee 
 tail -n 40 $(BUILD)/signoff_$(2).log
 endef
 
-signoff: gds eco-gds
+signoff: gds
 	$(call sign_off,$(SIGNOFF_CONFIG),full)
 	$(MAKE) check-slack check-route slvt-share
 	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules
@@ -92,30 +88,8 @@ signoff: gds eco-gds
 	$(MAKE) scan-sim SCAN_LAYOUT=$(LAYOUT)/6_final.odb
 	$(MAKE) x-check
 	$(MAKE) equivalence
-	$(MAKE) handoff-release
-	$(call sign_off,$(ECO_CONFIG),escape)
-	$(MAKE) eco-checks
-	$(MAKE) handoff-escape
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/signoff_full.log
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/signoff_escape.log
-
-# the project's own checks on the ECO's layout and its patched RTL
-.PHONY: eco-checks eco-signoff-function
-eco-checks: eco-gds
-	scripts/check_slack.sh final $(ECO_LAYOUT)/6_final.log hold
-	$(call route_check,$(ECO_LAYOUT)/5_patch.log)
-	$(MAKE) slvt-share SLVT_DEF=$(ECO_LAYOUT)/6_final.def
-	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules RULES_DEF=$(ECO_LAYOUT)/6_final.def
-	scripts/with_pending.sh floorplan $(MAKE) --no-print-directory check-floorplan -o $(LAYOUT)/3_place.odb \
-	  CHECK_DEF=$(ECO_LAYOUT)/6_final.def
-	$(MAKE) clock-report CLOCK_DEF=$(ECO_LAYOUT)/6_final.def
-	$(MAKE) scan-sim SCAN_LAYOUT=$(ECO_LAYOUT)/6_final.odb SCAN_DIR=$(VERIFY_DIR)/eco_scan
-	$(MAKE) x-check X_RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" XCHECK_DIR=$(VERIFY_DIR)/eco_xcheck
-	$(MAKE) eco-equivalence
-	$(MAKE) eco-mutants
-
-eco-signoff-function: $(ECO_SRC)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+	$(MAKE) handoff
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_full.log
 
 # continuous integration, the README's test command
 ci:
@@ -128,13 +102,6 @@ ci:
 	$(MAKE) check-slack
 	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules
 	$(MAKE) equivalence
-	$(MAKE) eco-signoff-function
-	$(MAKE) eco-final
-	scripts/check_slack.sh final $(ECO_LAYOUT)/6_final.log hold
-	$(call route_check,$(ECO_LAYOUT)/5_patch.log)
-	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules RULES_DEF=$(ECO_LAYOUT)/6_final.def
-	$(MAKE) eco-equivalence
-	$(MAKE) eco-mutants
 
 .PHONY: clean
 clean:

@@ -155,7 +155,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LAYOUT := $(addprefix $(LAYOUT)/6_final.,odb def gds v spef) $(RULES)/blocked_tracks.tcl $(RULES)/blocked_tracks.txt
 
-# the sign-off run that the release cites, its console log and the commit that built the layout
+# the release run of sign-off that the set cites, its console log and the commit that built the layout
 SIGNOFF_RUN ?= $(BUILD)/signoff/full
 SIGNOFF_LOG ?= $(BUILD)/signoff_full.log
 SIGNOFF_REPORTS = $(SIGNOFF_RUN)/report.json $(SIGNOFF_LOG) $(SIGNOFF_RUN)/drc/violations.txt
@@ -165,18 +165,11 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_SCRIPTS := flow/handoff.tcl scripts/write_sdc.tcl scripts/read_sdc.tcl scripts/feedthrough_lef.py \
   scripts/manifest.py scripts/check_views.py
 
-.PHONY: handoff handoff-release pin-table check-views check-views-broken check-sdc-broken port-paths
+.PHONY: handoff pin-table check-views check-views-broken check-sdc-broken port-paths
 
-# both releases' sets; handoff-release writes the set of the layout that LAYOUT names
-handoff: handoff-release handoff-escape
+handoff: $(HANDOFF)/done
 
-handoff-release: $(HANDOFF)/done
-
-# a second set, for the ECO's layout, keeps its own stamp and names its own layout stamp
-HANDOFF_STAMP ?= handoff
-HANDOFF_LAYOUT_STAMP ?= $(STAMPS)/gds
-
-$(HANDOFF)/done: $(call stamp,$(HANDOFF_STAMP),$(HANDOFF_LAYOUT_STAMP) $(HANDOFF_SCRIPTS) $(SDC_FILES) $(SIGNOFF_RUN)/report.json)
+$(HANDOFF)/done: $(call stamp,handoff,$(STAMPS)/gds $(HANDOFF_SCRIPTS) $(SDC_FILES) $(SIGNOFF_RUN)/report.json)
 	@for file in $(HANDOFF_LAYOUT) $(SIGNOFF_REPORTS); do \
 	  [ -f $$file ] || { echo "FAIL  no $$file"; exit 1; }; \
 	done
@@ -223,7 +216,7 @@ $(HANDOFF)/done: $(call stamp,$(HANDOFF_STAMP),$(HANDOFF_LAYOUT_STAMP) $(HANDOFF
 	grep '^SIGNOFF ' $(HANDOFF)/signoff_summary.txt
 
 	python3 scripts/manifest.py $(HANDOFF) --commit $(LAYOUT_COMMIT) --layout-run $(LAYOUT) \
-	  --signoff-run $(SIGNOFF_RUN) --output $(HANDOFF)/manifest.tsv
+	  --signoff-run $(SIGNOFF_RUN) --signoff-report $(SIGNOFF_RUN)/report.json --output $(HANDOFF)/manifest.tsv
 	$(call check_views,$(HANDOFF)/$(DESIGN)_SS.lib) > $(HANDOFF)/check_views.log \
 	  || { cat $(HANDOFF)/check_views.log; exit 1; }
 	tail -n 1 $(HANDOFF)/check_views.log

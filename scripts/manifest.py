@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import sys
 from pathlib import Path
 
@@ -19,8 +20,17 @@ def main():
     parser.add_argument('--commit', required=True)
     parser.add_argument('--layout-run', required=True)
     parser.add_argument('--signoff-run', required=True)
+    parser.add_argument('--signoff-report', required=True)
     parser.add_argument('--output', required=True)
     options = parser.parse_args()
+
+    # the set of a release is written only from a passing run of the release bars
+    report = json.loads(Path(options.signoff_report).read_text())
+    if not report.get('release') or report.get('verdict') != 'PASS':
+        print(f"FAIL  {options.signoff_report} is no passing release run "
+              f"(release {report.get('release')}, verdict {report.get('verdict')})")
+        return 1
+    signed = f"{options.signoff_run}, signoff {report.get('version')} --release, SIGNOFF {report['verdict']} {report.get('name')}"
 
     folder = Path(options.folder)
     output = Path(options.output)
@@ -35,6 +45,7 @@ def main():
         return 1
 
     with open(output, 'w') as stream:
+        stream.write(f'# layout of commit {options.commit} in {options.layout_run}, signed off by {signed}\n')
         stream.write('file\tbytes\tsha256\tcommit\trun\n')
         for row in rows:
             stream.write('\t'.join(row) + '\n')
