@@ -84,6 +84,7 @@ signoff: gds
 	$(MAKE) check-slack check-route slvt-share
 	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules
 	scripts/with_pending.sh floorplan $(MAKE) --no-print-directory check-floorplan
+	$(MAKE) check-spares SPARE_DEF=$(LAYOUT)/6_final.def
 	$(MAKE) clock-report CLOCK_DEF=$(LAYOUT)/6_final.def
 	$(MAKE) scan-sim SCAN_LAYOUT=$(LAYOUT)/6_final.odb
 	$(MAKE) x-check
@@ -96,6 +97,7 @@ ci:
 	$(MAKE) signoff-function
 	$(MAKE) place
 	scripts/with_pending.sh floorplan $(MAKE) --no-print-directory check-floorplan
+	$(MAKE) check-spares
 	$(MAKE) signoff-early
 	$(MAKE) final
 	$(MAKE) check-route

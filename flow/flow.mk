@@ -60,7 +60,7 @@ $(LAYOUT)/2_scan.odb: $(call stamp,scan,$(STAMPS)/floorplan flow/scan_swap.tcl) 
 
 place: $(LAYOUT)/3_place.odb
 
-$(LAYOUT)/3_place.odb: $(call stamp,place,$(STAMPS)/scan flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl) \
+$(LAYOUT)/3_place.odb: $(call stamp,place,$(STAMPS)/scan flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl) \
     $(LAYOUT)/2_scan.odb
 	$(call run_stage,flow/place.tcl,3_place)
 	grep '^place:' $(LAYOUT)/3_place.log
@@ -274,3 +274,18 @@ PIN_TABLE_SOURCE ?= $(LAYOUT), commit $(LAYOUT_COMMIT)
 pin-table:
 	[ -f $(LAYOUT)/6_final.def ] || { echo "FAIL  no $(LAYOUT)/6_final.def"; exit 1; }
 	python3 scripts/pin_table.py $(LAYOUT)/6_final.def doc/pin_table.rst --source "$(PIN_TABLE_SOURCE)"
+
+# spare table of the floorplan document, committed with this generator, from the placed or the final DEF
+SPARE_DEF ?= $(LAYOUT)/3_place.def
+SPARE_TABLE_SOURCE ?= $(LAYOUT), commit $(LAYOUT_COMMIT)
+SPARE_LEFS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: spare-table check-spares
+spare-table:
+	[ -f $(SPARE_DEF) ] || { echo "FAIL  no $(SPARE_DEF)"; exit 1; }
+	python3 scripts/spare_table.py $(SPARE_DEF) doc/spare_table.rst --source "$(SPARE_TABLE_SOURCE)" --lef $(SPARE_LEFS)
+
+# the same checks, with the table written into the build folder
+check-spares:
+	[ -f $(SPARE_DEF) ] || { echo "FAIL  no $(SPARE_DEF)"; exit 1; }
+	python3 scripts/spare_table.py $(SPARE_DEF) $(BUILD)/spare_table.rst --source "$(SPARE_TABLE_SOURCE)" --lef $(SPARE_LEFS)

@@ -18,24 +18,11 @@ proc draw {} {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
-  # One colour a unit, or, for an ECO, one colour for the cells that it added,
-  # listed by name in a file, over the released cells in grey.
-  if {[info exists ::env(PICTURE_ADDED)] && $::env(PICTURE_ADDED) ne ""} {
-    gui::set_display_controls "Layers/*" visible false
-    set block [ord::get_db_block]
-    set names [open $::env(PICTURE_ADDED)]
-    while {[gets $names name] >= 0} {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
-        gui::highlight_inst [$inst getName] 0
-      }
-    }
-    close $names
-  } else {
-    foreach unit {u_ingress u_tag_map u_lanes u_accumulator u_tracker} group {0 1 2 3 4} {
-      select -type Inst -name "$unit*" -highlight $group
-    }
+  # one colour a unit, and the spares over them in a colour of their own
+  foreach unit {u_ingress u_tag_map u_lanes u_accumulator u_tracker} group {0 1 2 3 4} {
+    select -type Inst -name "$unit*" -highlight $group
   }
+  select -type Inst -name "spare_*" -highlight 7
 
   set die [[ord::get_db_block] getDieArea]
   save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}] $::env(PICTURE_FILE)

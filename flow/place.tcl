@@ -17,6 +17,10 @@ puts "place: [logic_cells] logic cells from synthesis"
 # scan_en gets its own tree once the flops have places, so the placer's repairs leave it alone
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# spare cells for later metal-only changes, before the stitching so that their flops join the chains
+source flow/spares.tcl
+puts "place: [logic_cells] logic cells with spares"
 source flow/scan_stitch.tcl
 
 # final spread, with the chain and scan enable wires and room for all routes

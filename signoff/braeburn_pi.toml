@@ -56,3 +56,10 @@ name = "negative_hold"
 build = "sh tests/faults/negative_hold.sh $build"
 command = "make check-slack BUILD=$build -o $build/layout/6_final.odb"
 says = "-2.5 ps and not listed in signoff/pending"
+
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/spare_moved.py $build/layout/3_place.def"
+command = "make check-spares BUILD=$build"
+says = "um from the cluster centre"
+needs = ["$build/layout/3_place.def"]
