@@ -67,7 +67,8 @@ check-route: $(LAYOUT)/6_final.odb
 	$(call route_check,$(LAYOUT)/5_route.log $(LAYOUT)/5_eco.log)
 
 # the whole level from a clean checkout to GDS, then the release run of sign-off, the project's own
-# checks and the hand-off set; SIGNOFF_FLAGS="--release --record" renews runs/signoff.csv
+# checks and the hand-off set; a release run compares its figures with runs/signoff.csv, which a
+# run of its own renews (signoff run signoff/braeburn_pi.toml --record)
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 4
 

@@ -369,10 +369,12 @@ last flop, so that few hops join flops on different leaves.
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.60. The scan chains
-are stitched after it. The stitching moves no cell and the ``scan_en``
-buffers need only legalizing, so no second global placement is run. Design
-repair and detailed placement follow.
+Placement runs in two passes, as the Braeburn-PI layout flow describes. A
+first global placement gives rough places, on which the spare cells are placed
+and the scan chains stitched. The second pass, driven by timing and by room
+for routes at a target density of 0.60, spreads the cells with the chain and
+``scan_en`` wires in the netlist. Design repair, setup repair and detailed
+placement follow.
 
 .. list-table:: Placement of the 107,003-instance netlist
    :header-rows: 1
@@ -397,6 +399,212 @@ bank columns. The lane queue (-205 ps into the status ring, -199 ps into the
 scheduler) and the tracker's slot counters (-222 ps, 1,022 endpoints) follow.
 The logic alone is longer than the period, so these paths need shorter logic
 in the RTL.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that the change after it can be made in
+the metal layers alone. ``flow/spares.tcl``, which placement runs after its
+first global placement and before the scan chains are stitched, makes them in
+small clusters where a fix is likely, ties their inputs off and fixes them in
+place. A spare is named ``spare_<site>_<cluster>_<kind>_<n>`` (for example
+``spare_tracker_7_nand_2``), and a memory's delay buffers
+``spare_<unit>_memory_<kind>_<n>``.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The one change measured on this block is the functional ECO of release 1.1
+(Release history). Its edit list added 178 gates and 21 registers. Built from
+spares, each gate takes the spares below, since an AND or OR gate is a NAND2
+or NOR2 and an inverter and a wide or compound gate takes several.
+
+.. list-table:: Release 1.1's change rebuilt from spares
+   :header-rows: 1
+
+   * - Masters of the change
+     - Cells
+     - Spares for each
+   * - ``INVx1``
+     - 75
+     - INV
+   * - ``AND2``, ``AND3``, ``AND4``, ``AND5``
+     - 7, 9, 13, 10
+     - NAND2 and INV; NAND2, NOR2 and INV; two NAND2 and NOR2; two NAND2,
+       NOR2 and two INV
+   * - ``OR2``, ``OR3``, ``OR4``, ``OR5``
+     - 12, 5, 5, 5
+     - the same with NAND2 and NOR2 swapped
+   * - ``NOR2``
+     - 2
+     - NOR2
+   * - ``AO21``, ``AO32``, ``AO33``
+     - 3, 9, 11
+     - AOI21 and INV; AOI22, NAND2 and two INV; AOI22, two NAND2 and three
+       INV
+   * - ``OA21``, ``OA22``, ``OA211``, ``OA332``
+     - 3, 4, 1, 4
+     - OAI21 and INV; OAI22 and INV; OAI21, NAND2 and two INV; OAI22, two
+       NOR2 and three INV
+   * - ``DFFHQNx1``
+     - 21
+     - scan flop
+
+The change takes 457 spares: 213 INV (47 %), 109 NAND2 (24 %), 79 NOR2
+(17 %), 21 flops (5 %), 35 AOI and OAI cells (8 %). A cluster holds 23 spares
+in about these shares, with at least one cell of each kind, so that every
+cluster can build every form: eight INV, four NAND2, three NOR2, one each of
+AOI21, AOI22, OAI21 and OAI22, one flop, and one each of three kinds that
+release 1.1 did not use but a datapath or select fix needs (BUF, XOR2 and
+AO22). The kit has no two-input multiplexer, so a multiplexer is an AO22 spare
+and an inverter. The spares hold about four changes of release 1.1's size.
+The clusters hold 1,844 cells, ties included, 1.5 % of the 124,453 cells that
+release 1.0 placed. Every spare is an LVT cell at the drive that synthesis
+uses, outside the platform's dont-use list, except the scan flop.
+
+.. list-table:: Spare masters
+   :header-rows: 1
+
+   * - Kind
+     - Master
+   * - Inverter, buffer
+     - ``INVx1``, ``BUFx2``
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+   * - AOI21, AOI22, OAI21, OAI22
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``
+   * - XOR2, AO22
+     - ``XOR2x2``, ``AO22x1``
+   * - Scan flop
+     - ``SDFHx1``, the master of the scan swap, which the dont-use list
+       keeps from synthesis and repair
+   * - Ties
+     - ``TIEHIx1``, ``TIELOx1``
+   * - Memory delay buffer
+     - ``BUFx2``
+
+Sites and clusters
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changed 98 cells in the accumulator's unpack and check logic and
+101 in the tracker's command port and context, counted by the register that
+each cone of the edit list ends on. The tag map and the ingress control had no
+change, and each is counted as half a changed unit. The clusters are shared
+among the four sites in about that ratio. A site's clusters are centred by
+k-means over the registers of its likely fix logic after the first global
+placement, so that they follow that logic across the die. The per-slot
+counters of the tracker, the per-tag state of the tag map and the wide data
+registers of the tag map and the ingress are left out, because a fix there
+would be a change of the unit's control or datapath logic elsewhere.
+
+.. list-table:: Sites
+   :header-rows: 1
+
+   * - Site
+     - Registers that place the clusters
+     - Clusters
+   * - Accumulator
+     - ``u_accumulator.*``, the unpacker and its checks included
+     - 24
+   * - Tracker
+     - ``u_tracker.*`` without ``u_counters``
+     - 25
+   * - Tag map
+     - ``u_tag_map.*`` without ``u_state``, ``beat_data`` and
+       ``request_tag_halves``
+     - 12
+   * - Ingress control, ``core_clk``
+     - ``u_ingress.u_core.*`` without ``tagged_halves``, and the read pointer
+       and request synchronizers
+     - 10
+   * - Ingress control, ``host_clk``
+     - ``u_ingress.u_host.*`` without ``write_data``, and the write pointer
+       synchronizer
+     - 2
+   * - Lanes
+     - lane control (``stage_*``, ``side_*``, ``early_*``, ``second``,
+       ``ready``)
+     - 1
+
+The lanes get one cluster of ten inverters and seven buffers beside their
+control registers. A fix of the lanes' byte masks, shift control or format
+selects is synthesized flat and can use any spare, so it takes the nearest
+clusters of the accumulator, the tag map or the ingress. More spares among
+the lanes would add padded cells to the congestion of the ingress and the
+shift network, and a fix inside the XOR matrices would change logic that
+synthesis builds apart.
+
+Every cluster shares one ``TIELOx1`` and one ``TIEHIx1``, which count in the
+budget. Each input of a spare gate and the D input of each spare flop are tied
+to the cluster's tie-low, 44 pins in a cluster of a few micrometres. The
+tie-high drives nothing and stands ready for a change that needs a constant
+one. A tie for every tied input would have taken 3,279 tie cells (3,229 spare
+inputs and 50 delay buffers, in the layout of the table below) in place of the
+84 tie-lows. Spare
+outputs are left open. The spare gates, the ties and the tie nets are
+dont_touch, so that design repair and setup repair neither size, buffer nor
+remove them.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop takes the clock of most of the site's registers within 20 um of
+its cluster's centre. Each register's clock is traced back through the clock
+gates and buffers to its port, as the scan stitching does. The two clusters
+at the host side of the ingress hold three ``host_clk`` flops each, in place
+of two inverters, and every other cluster one ``core_clk`` flop. A spare
+flop's CLK is on the clock port's net before the tree is built, so the tree
+builder balances it as a sink like any register. SE is on ``scan_en``, and SI
+and QN are left to the stitching, which takes the spares into the chains by
+location. The tree stage later reorders them with the other flops. The flops
+are not dont_touch, because the tree builder must reconnect their clock pins.
+Repair cannot resize them, since every ``SDF`` master is on its dont-use list.
+
+Placement of the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are placed FIRM on the site grid before the final spread. A cluster
+fills every other row outwards from its centre, its cells two sites apart, so
+ordinary cells and routes pass through it and every spare keeps the free site
+of the padding rule against its neighbours. The final global placement, the
+repairs and every later legalization move the logic around the spares and
+leave them where they are. The DEF writes them as FIXED. The logic that placed
+a cluster can move away from it in the final spread, by up to a few tens of
+micrometres. Placed as movable cells instead, the final spread scattered
+spares over up to 158 um from their centres (scratch run, not kept). ``make
+spare-table`` writes the table below from the placed or final DEF. It fails
+when a DEF has no spares, when a spare lies more than 8 um from its cluster's
+centre, when a delay buffer lies more than 6 um from its memory, or when a
+memory keeps other than five delay buffers and one tie.
+
+.. include:: spare_table.rst
+
+Memory delay buffers
+~~~~~~~~~~~~~~~~~~~~
+
+A memory whose data bits are partly tied today (``wd_in`` or ``wdata_in``
+driven by a tie cell) keeps five ``BUFx2`` delay buffers and a ``TIELOx1`` of
+its own in its pin channel, about 2 um from the pin edge, beside those bits.
+Ten of the 28 memories have such bits. The others use every data bit, so no
+new bit can be stored in them. A data bit that a change connects to a memory
+needs a hold chain at the fast corner, and a spare flop alone is about 20 ps
+short of the memory's hold time there. ``BUFx2`` is the buffer that release
+1.0's hold repair put in front of the memories. Its routed layout (commit
+b84a9b4) has such chains in front of 95 memory inputs: 71 of one buffer, 18
+of two, 5 of three and one of four. Five buffers cover the longest chain with
+one to spare. They are counted apart from the clusters.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change takes the spares nearest to the logic it fixes. The
+spare's dont_touch is cleared, each input that the fix needs is cut from the
+tie net and wired to its driver, and the output is wired to the loads. Unused
+inputs stay tied. A spare flop keeps its clock leaf, its scan enable and its
+place in the chain. Only D is cut from the tie, and QN takes the new loads
+beside the next flop's scan input. A new memory bit takes the memory's delay
+buffers in a chain between its driver and the pin, and the pin is cut from its
+tie. Only the changed nets are routed again.
 
 Clocking
 --------

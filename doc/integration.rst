@@ -311,14 +311,42 @@ in submission order, at least 12 core cycles after the command's last
 verdict. The Braeburn-PI specification derives the bound under "Latency" for
 the delivered build with one CRC lane (``LANES`` = 1).
 
-From release 1.1 the configuration packet also sets each namespace's
-protection type (bits 8:7), and a sector whose PI carries an escape value of
-that type is not checked (Braeburn-PI interface, "Escape values"). A transfer
-error still fails it. Firmware must write the type of every namespace. A
-namespace left at 0 is type 1, so an application tag of 0xFFFF disables its
-checks, and a namespace formatted with type 3 must be written as 3. Firmware
-written for release 1.0 sends 0 in these bits, and with release 1.1 its
-namespaces therefore escape on an application tag of 0xFFFF.
+Protection type
+~~~~~~~~~~~~~~~
+
+The configuration packet sets each namespace's protection type beside its
+sector size and guard format (Braeburn-PI interface, Command port). A sector
+whose PI carries an escape value of its command's type is not checked
+(Braeburn-PI interface, "Escape values"), but a transfer error still fails it.
+
+.. list-table:: Protection type field of the configuration packet
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - Type of the namespace
+   * - 8:7
+     - 0
+     - 1
+   * -
+     - 1
+     - 1
+   * -
+     - 2
+     - 2
+   * -
+     - 3
+     - 3
+
+Every namespace resets to type 1 with the rest of the namespace table on a
+core reset. A host reset leaves the table as it is. A command keeps the type
+that its namespace had when the command was accepted.
+
+Firmware must write the type of every namespace. A namespace left at 0 is
+type 1, so an application tag of 0xFFFF disables its checks, and a namespace
+formatted with type 3 must be written as 3. Firmware that sends 0 in these
+bits, as it could for release 1.0, where they were reserved, therefore gets
+namespaces that escape on an application tag of 0xFFFF.
 
 Scan
 ----
@@ -486,17 +514,12 @@ slot beside it.
 Views
 -----
 
-``make handoff`` writes both sets and never starts a layout stage. ``make
-handoff-release`` writes the set of release 1.0 into ``build/handoff`` from
-the final layout as it stands, and ``make handoff-escape`` the same set for
-release 1.1 into ``build/handoff_escape`` from the ECO's layout and its own
-sign-off run. The views of release 1.1 differ from those of
-release 1.0 only inside the block: its pins, outline, supply pins and
-feedthrough tracks are those of release 1.0, which the ECO's frozen check
-holds. It takes the cited sign-off run from the make
-variables ``SIGNOFF_RUN`` (the run folder) and ``SIGNOFF_LOG`` (its console
-output), and the layout's commit from ``LAYOUT_COMMIT``, and it fails when any
-of them is missing.
+``make handoff`` writes the set into ``build/handoff`` from the final layout
+as it stands and never starts a layout stage. It takes the cited sign-off run
+from the make variables ``SIGNOFF_RUN`` (the run folder) and ``SIGNOFF_LOG``
+(its console output), and the layout's commit from ``LAYOUT_COMMIT``. It
+fails when any of them is missing, and when the cited run is not a passing
+run of the release bars.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -786,22 +809,44 @@ must not derate the block's setup and hold arcs again. The share of each
 cause in every arc was not separated, and the flat session was made on the
 hand-off's own parasitics, not on sign-off's.
 
+Spare cells
+-----------
+
+The block holds clusters of spare cells so that a fix can be made in the
+metal layers alone. Where the clusters stand and which cells they hold is
+given in the Braeburn-PI floorplan, "Spare cells", with a table of them by
+site and kind. In short, 74 clusters of 23 spares and a shared tie pair stand
+among the accumulator, the tracker, the tag map and the ingress control, and
+one cluster of inverters and buffers among the lanes. A cluster holds
+inverters, buffers, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2 and AO22
+cells and a scan flop (``SDFHx1``). A multiplexer is an AO22 and an inverter,
+because the kit has none. Every spare flop is a sink of its clock tree
+(``host_clk`` at the host side of the ingress, ``core_clk`` elsewhere) and a
+member of a scan chain. The ten memories whose data bits are partly tied keep
+five ``BUFx2`` delay buffers each in their pin channels. Every input of a
+spare is tied to one of its cluster's tie cells, and its output drives
+nothing. Spares, ties and tie nets are marked don't-touch in the database.
+
+A metal-only change clears the don't-touch mark of the spares that it uses,
+cuts their inputs from the tie cells and wires them into the logic on the
+metal layers. A spare flop keeps its clock leaf, its scan enable and its place
+in the chain, and only its D input is cut from the tie. A new memory data bit
+takes the memory's delay buffers in a chain in front of the pin, which is cut
+from its tie, because a spare flop alone misses the memory's hold time at
+the fast corner. The base
+layers, the placement and every other cell stay as they are, so only the
+metal and via masks change. The new wires keep to the block's own tracks and
+leave the feedthrough tracks of `Routing over the block`_ free, so the pins,
+the outline and the abstract stay valid.
+
 Open items
 ----------
 
-Release 1.0 has no open item: ``signoff/pending`` holds none for it, and the
-floorplan check holds the die to the outline fixed at RTL freeze and gives
-today's starting utilization (54.3 %) as a figure. Release 1.1 has one:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State
-   * - Sign-off equivalence of release 1.1 (``braeburn_pi_escape:equiv``)
-     - The sign-off check leaves 42 lane CRC registers undecided between the
-       ECO's netlist and the resynthesized patched RTL, so release 1.1 is not
-       signed off. ``make eco-equivalence`` proves the ECO's netlist equal to
-       the patched RTL in two steps, and the sign-off's ``rtl`` check
-       passes (run record "Release 1.1: the protection-type escape as an
-       ECO").
+Release 2.0 has no open item: ``signoff/pending`` holds none, and the
+floorplan check holds the die to the outline fixed at the first RTL freeze
+and gives today's starting utilization as a figure. Release 1.1, the escape
+as an ECO on release 1.0, was not signed off, because the sign-off check left
+42 lane CRC registers undecided between its netlist and its resynthesized RTL
+(Release history). Release 2.0 holds the escape in its RTL and synthesizes the
+lane XOR datapath apart, so that a later ECO's netlist can be decided against
+a new synthesis.

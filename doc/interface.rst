@@ -194,9 +194,6 @@ protection type 1. A command takes the format of its namespace at the moment
 it is accepted and keeps it. A configuration packet accepted in the cycle
 after a command therefore changes only the commands after it.
 
-The protection type and its escape values are new in release 1.1. Release 1.0
-ignores bits 8:7, which are reserved there, and checks every sector.
-
 Tag port (``tag_``, core_clk, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -308,7 +305,8 @@ is not, and the lane carries no meaning.
    * - ``vrd_flags``
      - 2 x 4
      - Lane *i* at bits 4i+3:4i: bit 0 guard error, bit 1 application tag
-       error, bit 2 reference tag error, bit 3 transfer error.
+       error, bit 2 reference tag error, bit 3 transfer error. An escaped
+       sector (see `Escape values`_) never sets bits 2:0.
 
 Status port (``sts_``, core_clk, east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

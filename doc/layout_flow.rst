@@ -53,8 +53,10 @@ Placement
 ---------
 
 Placement runs in two passes. A first global placement for wire length alone
-gives the scan flops rough places, on which the chains are stitched and the
-``scan_en`` tree is built. The second pass starts from those places and is
+gives the scan flops rough places. The spare cells are placed on them
+(``flow/spares.tcl``, Braeburn-PI floorplan, "Spare cells"), and then the
+chains are stitched, the spare flops among them, and the ``scan_en`` tree is
+built. The second pass starts from those places and is
 driven by timing and by room for routes, with the chain nets and the tree
 already in the netlist, so that the placer counts their wires. It starts at
 the target density of 0.60 and raises it where its routing estimate is
@@ -291,53 +293,13 @@ route stage. The router's own check finds no violation on its result. The
 final stage takes the ECO's database unless ``ROUTED_STAGE=5_route`` is
 given.
 
-Functional ECO of release 1.1
------------------------------
-
-Release 1.1 changes the function of the routed layout of release 1.0 in
-place. ``make eco-src`` copies the RTL, the testbench, the models, the
-constraints and the design description into ``build/eco/src`` and applies
-the patches in ``eco/`` to the copy, whose design description then names the
-copy's files. ``make eco-synth`` runs the same synthesis script in the copy.
-``make eco-cones`` compares the released routed netlist with the patched
-synthesized one by simulated value (``scripts/eco_cones.py``) and writes the
-list of edits. ``make eco-layout`` (``flow/functional_eco.tcl``) applies them
-to the released ``6_final.odb`` and writes ``5_patch.odb`` into
-``build/eco/layout``, and ``make eco-final`` and ``make eco-gds`` run the
-final stage and the GDS merge there as for the release. The stage reads the
-thread count from ``THREADS`` like every other.
-
-The stage removes the fill cells, opens an incremental global route and
-reads the released SPEF. It then creates the new cells and nets, moves the
-loads of a masked register to its new gate (the scan chain keeps the
-register's own output), reconnects the changed endpoints and removes the
-cells that drive nothing any more, back through their old cones. A new gate
-that drives released cells is placed beside them, a masking gate beside its
-register, and every other new cell at the mean place of the cells that it
-connects to, in four rounds. A new register takes a scan flop of double drive,
-the latest clock leaf among the twelve released registers of its unit nearest
-to it (within 15 um), and a place in the shortest ``core_clk`` chain, just
-ahead of that chain's register nearest to it. A released net that new gates
-tap more than 20 um from its driver gets a buffer beside the driver for them.
-Detailed placement then runs with every released cell locked, so only new
-cells move.
-
-Repair sizes only new cells: every released cell is marked don't-touch for
-it. One round runs with the changed nets estimated, then the wires of every
-net with a new pin are removed and the router draws them anew. Up to three
-more rounds run on extracted wires, each with slew and load repair, setup
-repair within 20 ps and hold repair with a margin of 6 ps, until setup and
-hold are met. The trunk nets keep their layers as in the route stage. The
-stage writes the names of the cells that it added for the picture
-(``make picture-escape``) and the frozen check.
-
 Hand-off views
 --------------
 
-``make handoff-release`` writes the set that chip integration takes into
-``build/handoff`` from the final layout as it stands, and ``make handoff``
-writes it together with the set of release 1.1. It never starts a
-layout stage, so ``make gds`` comes first. The set and its use are described
+``make handoff`` writes the set that chip integration takes into
+``build/handoff`` from the final layout as it stands and from a passing run
+of the release bars (``build/signoff/full``), which ``make signoff`` makes. It
+never starts a layout stage, so ``make gds`` comes first. The set and its use are described
 in the Braeburn-PI integration, "Views".
 
 The constraints of each mode are written again by ``scripts/write_sdc.tcl``

@@ -257,6 +257,20 @@ shift stage but the last keeps its result twice, the second copy feeding the
 trees. ``in_ready`` has a register of its own, because it travels to the tag
 map.
 
+The XOR datapath of each lane stands in modules of its own. The granule matrix
+(``pi_crc_granule_matrix``) holds the four copies of the masked granule and
+the XOR trees of the raw CRC in both formats. The matrix of each shift stage
+(``pi_crc_step_matrix``) holds the two copies of the value that the stage
+reads, which are the raw CRC for stage 0 and the previous stage's result for
+the others, and the XOR trees of its constant products. The byte masks, the
+format selects, the shift control, the merge, the last stage's result register
+and the sideband stay in the lane and stage modules. Synthesis builds the
+matrices apart, with fixed times at their ports, and joins them into the flat
+netlist. A change of the RTL outside them therefore leaves their gates as they
+are, and the netlist of a later ECO can be proved equal to a new synthesis of
+the changed RTL. A fix of the byte masking, the shift control or a format
+select changes only logic that is synthesized flat.
+
 The raw CRC is linear, so a granule split between two reads adds up from its
 two zero-padded parts. The sector guard is then
 
@@ -565,13 +579,11 @@ type 3 bit beside its sector size and guard format. The bit is set when bits
 the rest of the table.
 
 A command takes the bit with the rest of its format when its context is
-written, and carries it in bit 105 of the context word, which was written as
-zero before. No register is added for each command slot. The tag map and the
-per-command format serve only the data path and do not hold the bit. The
-tracker's context read register gains bit 105, which synthesis removed while
-the bit was constant, and the unpacker keeps the bit with the other context
-fields of each of its two beats. The tie cell on write data bit 41 of the high
-context memory gives way to the namespace table's output.
+written, and carries it in bit 105 of the context word (write data bit 41 of
+the high context memory). No register is kept for each command slot. The tag
+map and the per-command format serve only the data path and do not hold the
+bit. The tracker's context read register holds bit 105, and the unpacker
+keeps the bit with the other context fields of each of its two beats.
 
 The escape of each PI candidate is formed beside its tag compares in cycle S,
 from the same selected fields, by the rule of the Braeburn-PI interface,
@@ -583,14 +595,14 @@ application tag error and the guard check enable of an escaped candidate.
 Its table write then stores no tag error and a guard check enable of 0, so
 the guard compare at completion sets no flag either.
 
-The check results are registered far from the compares, near the banks that
-write them, because in release 1.0 their logic was small. The escape adds
-about six levels after the field select, so it ends in registers of its own
-beside the compares, and only one gate stands between each check register and
-its loads. No register stage is added to any path, so the verdict bound and
-the rates of the block do not change.
+The check result registers stand near the banks that write them, far from the
+compares. The escape adds about six levels after the field select, so it ends
+in registers of its own beside the compares, and only one gate stands between
+each check register and its loads. The escape takes no register stage in any
+path, so the verdict bound and the rates of the block hold for escaped and
+checked sectors alike.
 
-.. list-table:: Registers added for the protection type
+.. list-table:: Registers of the protection type
    :header-rows: 1
 
    * - Place
@@ -608,9 +620,6 @@ the rates of the block do not change.
 
 Each of them is a scan flop on ``core_clk`` and joins the chain of the
 nearest register.
-
-The RTL of release 1.0 has none of this. Its namespace table ignores bits 8:7,
-bit 105 of its context word is zero, and it checks every sector.
 
 Internal interfaces
 -------------------
@@ -1444,11 +1453,19 @@ the one-lane build from 101,958 to 113,243 instances.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d9d851c ("Shorten the long paths found at
-placement"). Its synthesized netlist has 113,243 instances with ``LANES`` = 1
+The RTL of release 1.0 was frozen at commit d9d851c ("Shorten the long paths
+found at placement"). Its synthesized netlist has 113,243 instances with ``LANES`` = 1
 and 18,362 um2 of cells once the scan flops are swapped in. With the 12,385
 um2 of the macros and 56 % starting utilization, the outline is a core of
 297.702 x 184.410 um in a die of 302.022 x 188.730 um, 57,000.6 um2, aspect
 1.600 (Braeburn-PI floorplan, Outline). The padding rule's 180,418 sites fit
-in it. Later RTL changes need a reason from a report, a review or a failing
-test.
+in it.
+
+The RTL of release 2.0 is frozen at commit 99c843f. It changed after the first
+freeze for two reasons. The escape values of the protection type, which release
+1.1 signed off in function as an ECO, are part of the design, and the lane XOR
+datapath stands in modules of its own (commit 6d0221e), so that an ECO netlist
+can be proved equal to a new synthesis (Braeburn-PI design review, rows X1 and
+N2). Its synthesized netlist has 105,564 cells with ``LANES`` = 1. The outline
+stays as fixed at the first freeze. Later RTL changes need a reason from a
+report, a review or a failing test.

@@ -50,9 +50,10 @@ Traffic
 A command is set up with its namespace, sector count, check enables, initial
 reference tag, application tag and mask, and a fault for each sector: a flipped
 guard bit, an application tag that differs in a compared bit or only in a
-masked bit, a reference tag that differs, or the all-ones tags that would
-escape a T10 check. The data bytes are a hash of a seed and the byte's index in
-the transfer, so only the PIs are stored. They are built when the command is
+masked bit, a reference tag that differs, an escape value in the PI's tags, or
+tags one bit short of an escape value (see "Escape cases"). The data bytes are
+a hash of a seed and the byte's index in the transfer, so only the PIs are
+stored. They are built when the command is
 taken, in the format its namespace had then. The initial reference tag is 48
 random bits in every format, so bits 83:68 of the packet carry random values
 with the 16-bit guard.
@@ -95,29 +96,38 @@ The CRCs are computed one bit at a time. At time zero the bench computes both
 over the ASCII string "123456789" and stops with a failure unless they give
 0xD0DB and 0xAE8B14860A799888.
 
-The model keeps the namespace table, the context of each command slot (format
-at acceptance, check enables, tags, tags open, final allocation seen, transfer
-error), the state of each tag (free, in flight or discard) with its map entry,
-and for each sector slot the awaiting flag, the owner, the data bytes received
-and the PI. A command marks its slots when it is taken. Each accepted beat is
-placed by the slot arithmetic of the tag port. Data bytes go into a 4096-byte
-image of their slot and are counted, and each PI that lies wholly inside the
-valid bytes is stored at its slot.
+The model keeps the namespace table (sector size, guard format and protection
+type), the context of each command slot (format at acceptance, check enables,
+tags, tags open, final allocation seen, transfer error), the state of each tag
+(free, in flight or discard) with its map entry, and for each sector slot the
+awaiting flag, the owner, the data bytes received and the PI. A command marks
+its slots when it is taken. Each accepted beat is placed by the slot arithmetic
+of the tag port. Data bytes go into a 4096-byte image of their slot and are
+counted, and each PI that lies wholly inside the valid bytes is stored at its
+slot.
 
 A verdict is checked at the core edge that shows it:
 
 - the slot awaits a verdict and belongs to ``vrd_command``;
 - when the slot holds all of its data bytes and its PI, the flags are those of
-  its checks: a guard error when the guard check is on and the CRC of the slot
-  image differs from the PI's guard, an application tag error when that check
-  is on and (PI tag XOR expected tag) AND mask is not zero, and a reference tag
-  error when that check is on and the PI's tag differs from the initial tag
-  plus the sector's index, modulo 2^32 or 2^48;
+  its checks, none for an escaped sector: a guard error when the guard check
+  is on and the CRC of the slot image differs from the PI's guard, an
+  application tag error when that check is on and (PI tag XOR expected tag)
+  AND mask is not zero, and a reference tag error when that check is on and
+  the PI's tag differs from the initial tag plus the sector's index, modulo
+  2^32 or 2^48;
 - when the sector is incomplete, the verdict must come from an error walk: the
   command has a transfer error, its final allocation was taken and every tag
   it allocated has ended at the port. The flags are 1000, or 1 followed by the
-  sector's reference and application tag flags and a 0 when its PI arrived;
+  sector's reference and application tag flags and a 0 when its PI arrived
+  and did not escape;
 - ``vrd_pass`` is 1 when the flags are zero and 0 otherwise.
+
+The model takes the protection type as 1 after a core reset and for a
+configuration field of 0, and a command takes the type of its namespace when
+it is accepted. A sector whose PI carries an escape value of its command's type
+(Braeburn-PI interface, "Escape values") has no guard, application tag or
+reference tag error, so an error walk verdict of such a sector is 1000.
 
 The slot then awaits nothing. A status must name the oldest outstanding
 command, follow its last verdict, and equal the OR of its verdicts' flags, with
@@ -265,8 +275,9 @@ findings are those of the design review.
      - The eight combinations of check enables over six sectors (no fault,
        guard, compared application bit, masked application bit, reference tag,
        all three) in the 512-byte formats, two of them in the 4096-byte
-       formats, mask 0xFF0F. Escape values that still fail, a mask of zero,
-       and reference tags that wrap at 2^32 and at 2^48
+       formats, mask 0xFF0F. A mask of zero and reference tags that wrap at
+       2^32 and at 2^48. Then the escape and near-escape cases of types 1 to
+       3 under "Escape cases"
      -
    * - ``+test=transfer_error``
      - On slots 100 to 103: the error beat first and then the rest, the error
@@ -280,7 +291,8 @@ findings are those of the design review.
        reads that end in error and a PI read, all allocated before the first
        beat, so that every slot counts more than 16 tags and sectors and is
        walked. Each batch is taken a command every 23 cycles while the one
-       before is walked
+       before is walked. Last, escaped sectors of a type 1 and a type 3
+       command whose last read ends in error
      - R3, R6
    * - ``+test=reallocation``
      - One tag (37) for the reads of six commands, each allocation presented
@@ -297,7 +309,9 @@ findings are those of the design review.
        alternating with configuration packets. Then two passes over every
        command slot with one-sector commands of namespace 5, whose guard
        changes between each two commands, with every allocation held until
-       the last command is taken. The second pass swaps the guards
+       the last command is taken. The second pass swaps the guards. Last,
+       five commands of namespace 8 whose protection type changes between
+       them
      -
    * - ``+test=core_reset``
      - Two commands (4096 bytes with the 64-bit guard on slots 200 to 203,
@@ -305,9 +319,9 @@ findings are those of the design review.
        ``core_rst_n`` falls 0.1 ns after a host edge that took a last beat,
        with 48 or more beats still to send, for 0.3 ns and later for 40 ns. New
        commands on the same command and sector slots are presented during the
-       sweep (namespace 2 is back to 512 bytes with the 16-bit guard), and
-       their allocations take the old tags, last freed first, after their last
-       beats
+       sweep (namespace 2, type 3 before each reset, is back to 512 bytes
+       with the 16-bit guard and type 1), and their allocations take the old
+       tags, last freed first, after their last beats
      - R4, R5
    * - ``+test=host_reset``
      - Four commands at line rate on tags 100 to 163, with every read
@@ -324,13 +338,15 @@ findings are those of the design review.
        ``tag_ready``. Then 19 pairs of 0.5 ns pulses whose second pulse falls
        1 to 10 host cycles, in half-cycle steps, before ``cpl_ready`` would
        rise after the first, so that it meets the handshake in each of its
-       closing states, each followed by a command
+       closing states, each followed by a command. Last, two commands of a
+       type 3 namespace, one on each side of a host reset
      - R5
    * - ``+test=random +seed=1 +seeds=2``
      - 30 commands of each seed over eight namespaces, some written between
-       commands, random command and sector slots (collisions of slots and
-       banks), 5 to 49 tags, a beat rate of 60 to 100% drawn every 10
-       commands, random check enables and masks,
+       commands with a random protection type, escape and near-escape tags
+       in 40 % of the otherwise unfaulted sectors, random command and sector
+       slots (collisions of slots and banks), 5 to 49 tags, a beat rate of
+       60 to 100% drawn every 10 commands, random check enables and masks,
        faults in 12% of the sectors, a transfer error in 8% of the commands,
        random splits, page offsets and PI places. Seed 2 follows seed 1 on
        the idle block with the traffic of its own seed, but starts from the
@@ -599,6 +615,106 @@ with the monitor's limit lowered to one less than the model's worst case::
     limit 13, +case=pi_worst:
     [335000] %Error: pi_verdict_monitor.sv:55: Assertion failed in braeburn_pi_tb.dut.u_verdict_monitor.unnamedblk1.verdict_latency: slot 16 verdict 14 cycles after the FIFO read of its last beat
 
+Escape cases
+~~~~~~~~~~~~
+
+Every escape case states the flags of its sectors and the status of its
+command, and the bench compares these with the ports apart from the model, so
+that a model with a wrong rule cannot hide a wrong verdict. A run fails when a
+stated outcome is not seen by its end. The all-ones tags of the first part of
+``+test=tag_checks`` escape, because namespaces 0 and 2 are type 1 there.
+
+``+test=tag_checks`` writes types 2 and 3 into namespaces 8 to 12. A command
+in each 512-byte namespace of types 1, 2 and 3, in both guard formats, carries
+the application tag 0xFFFF alone, both tags with all bits set and the
+reference tag with all bits set alone, the first two with a wrong guard. With
+the 64-bit guard a fifth sector carries 0xFFFF and the reference tag
+0xFFFEFFFFFFFF. Further commands cover type 3 with 4096-byte sectors, type 3
+with the application tag check off, 0xFFFF under a zero mask, an expected tag
+of 0xFFFF that the PI misses in a masked bit, and expected reference tags
+with all bits set.
+
+The same run carries tags that are one bit short of an escape value, so that
+an escape test that ignores one bit of a tag lets a failing sector through. A
+command of four sectors in each 512-byte namespace of types 1, 2 and 3, in
+both guard formats, carries the application tags 0x7FFF and 0xFFFE with the
+reference tag all ones, and the application tag 0xFFFF with bit 31 or bit 0
+of the reference tag clear (0x7FFFFFFF and 0xFFFFFFFE with the 16-bit guard,
+0xFFFF7FFFFFFF and 0xFFFFFFFFFFFE with the 64-bit guard). Every sector has a
+wrong guard and tags that differ from the expected ones, so its flags must be
+0111. Types 1 and 2 escape the last two sectors, whose flags must be 0000
+there, and every such command must end with status 0111. Twelve commands of
+one sector follow whose tags equal the expected tags and whose guard alone is
+wrong, so their flags and status must be 0001. These carry the application
+tag 0x7FFF or 0xFFFE in the namespaces of types 1 and 2, both values with the
+reference tag all ones at type 3, and at type 3 also the application tag
+0xFFFF with each of the four reference tags above. The run states 112
+outcomes.
+
+``+test=transfer_error`` ends with a type 1 and a type 3 command of four
+escaped sectors with a wrong guard, whose last data read ends in error after
+20 idle host cycles, so sectors 0 and 1 must pass and the walk fails sectors 2
+and 3. ``+test=configuration`` ends with five commands of namespace 8 whose
+type is written in the cycle after the first one and between each two later
+ones (1, 3, 1 by a field of 0, 3 and 2), with every beat held until the last
+packet. In ``+test=core_reset`` namespace 2 is type 3 before each reset, and
+the first command after it must pass although every sector carries the
+application tag 0xFFFF and a wrong guard. ``+test=host_reset`` ends with
+namespace 8 at type 3 and two commands that must keep it, one taken before a
+0.5 ns host reset and allocated after it, and one taken after the reset.
+
+``+test=random`` starts each seed with namespaces 4 to 7 at types 2 and 3 in
+both guard formats, and its random configurations between commands draw the
+type field (0 to 3) with the sector size and guard format. Of the sectors
+without another fault, 40 % carry both tags all ones or, equally often, one of
+the other all-ones and one-bit-short tags of the cases above, and half of
+these also carry a guard or tag fault. With seeds 1 and 2 the bench reports
+48 of 176 checked sectors escaped at type 1, 23 of 91 at type 2 and 21 of 85
+at type 3 (4 of 20 with the 64-bit guard). These figures come from a sign-off
+run of the bench with the testbench of commit ab8d8a9, whose escape changes
+were then kept as patches applied to a copy. The same run, built in a
+scratch copy on an RTL without the escape (that of release 1.0), fails with
+90 mismatches, the first a verdict of flags 0110 where 0000 is expected.
+
+On the RTL without the escape, which checks every sector, the five runs with
+escape cases failed on those cases alone, and the seven others passed (the
+random run then drew no escape values). Every verdict that the model rejected
+had also been rejected by the case's stated outcome. With a copy of the model
+that never escapes, the same five runs failed on the stated outcomes alone.
+With the escape in the RTL all twelve runs pass, and coverage holds 100 % of
+lines and 99.76 % of branches with the same excluded point (sign-off run of
+lock, design, bench and coverage at commit dcd1b7e, on a copy with that
+commit's RTL and testbench patches applied).
+
+.. list-table:: Escape cases on the RTL without the escape (release 1.0),
+   before the near-escape cases
+   :header-rows: 1
+
+   * - Run
+     - Outcomes stated
+     - Misses of the stated outcomes
+     - Misses of the model
+   * - ``+test=tag_checks``
+     - 58
+     - 30
+     - 20
+   * - ``+test=transfer_error``
+     - 10
+     - 6
+     - 4
+   * - ``+test=configuration``
+     - 15
+     - 13
+     - 8
+   * - ``+test=core_reset``
+     - 10
+     - 10
+     - 8
+   * - ``+test=host_reset``
+     - 6
+     - 4
+     - 2
+
 Running the bench
 -----------------
 
@@ -816,6 +932,79 @@ and have reasons below.
        pipeline, so the extra reads give the same word. This rests on
        reading the RTL, and no proof was run
 
+Mutants of the escape logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants drawn by sign-off fall anywhere in the RTL, and none of those
+drawn on the RTL with the escape fell in the escape logic, neither on the ECO's
+copy of release 1.1 nor on the RTL of release 2.0 (function checks of commit
+99c843f, 56 mutants, 47 caught, 6 equivalent, the 3 survivors of the kinds
+answered above). For release 1.1 a mutation test of its own therefore planted a fixed list of 14 mutants there,
+each a change of one line of the RTL that the interface forbids. Every
+mutant was built in a copy of the RTL with the bench's own Verilator options
+and run through the five runs that hold escape cases (``tag_checks``,
+``transfer_error``, ``configuration``, ``core_reset``, ``host_reset``),
+stopping at the first run that fails. The unmutated copy had to pass the same
+runs first. A line that was not found exactly once, a build that failed and a
+surviving mutant each made the test fail. The test is no longer in the tree
+(see `Not covered`_).
+
+The first run, before the near-escape cases of ``tag_checks``, caught 12 of
+the 14 in 14 min 49 s with four threads. No sector then carried an
+application tag of 0x7FFF, and no type 3 sector an application tag of 0xFFFF
+with a reference tag of 0x7FFFFFFF, so a 15-bit application test and a 31-bit
+reference test changed no verdict. With the near-escape cases all 14 are
+caught (13 min 42 s), as the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - ``application_tag_15_bits``
+     - Application tag all-ones test on bits 14:0
+     - ``tag_checks`` (survived before the near-escape cases)
+   * - ``reference_tag_31_bits``
+     - Reference tag all-ones test on bits 30:0
+     - ``tag_checks`` (survived before the near-escape cases)
+   * - ``reference_high_never_tested``
+     - Bits 47:32 of the reference tag never tested
+     - ``tag_checks``
+   * - ``guard_64_inverted``
+     - Bits 47:32 tested with the 16-bit guard instead of the 64-bit guard
+     - ``tag_checks``
+   * - ``type_3_inverted``
+     - Type 3 select inverted
+     - ``tag_checks``
+   * - ``type_3_other_entry``
+     - Type 3 bit taken from the other context entry
+     - ``tag_checks``
+   * - ``type_ignored``
+     - Escape on the application tag alone at every type
+     - ``tag_checks``
+   * - ``write_keeps_application_error``
+     - Application tag error of an escaped PI written
+     - ``tag_checks``
+   * - ``write_keeps_reference_error``
+     - Reference tag error of an escaped PI written
+     - ``tag_checks``
+   * - ``write_keeps_guard_check``
+     - Guard check enable of an escaped PI written
+     - ``tag_checks``
+   * - ``table_type_nonzero``
+     - Namespace table sets type 3 for every nonzero type field
+     - ``tag_checks``
+   * - ``table_type_not_reset``
+     - Type 3 bits of the namespace table kept through a core reset
+     - ``core_reset``
+   * - ``context_namespace_index``
+     - Context word takes the type 3 bit of the namespace at packet bits 4:1
+     - ``tag_checks``
+   * - ``context_bit_104``
+     - Unpacker takes the type 3 bit from context bit 104
+     - ``tag_checks``
+
 Scan shift
 ----------
 
@@ -965,190 +1154,6 @@ then had to show that the pointer cannot reach 3 from any power-up state.
        (``make equivalence-broken``)
      - not equivalent (exit 1) after about 9 minutes, so the target passes
 
-Release 1.1: escape values
---------------------------
-
-Release 1.1 adds the protection-type escape (Braeburn-PI interface, "Escape
-values") as a patch of the testbench, which the build applies to a copy
-together with the patch of the RTL (Braeburn-PI specification, "Protection
-type").
-
-The model keeps the protection type of each namespace with the rest of its
-format. The type is 1 after a core reset, a configuration field of 0 is taken
-as type 1, and a command takes the type of its namespace when it is accepted.
-A sector whose PI carries an escape value of its command's type (Braeburn-PI
-interface, Escape values) has no guard, application tag or reference tag
-error, so an error walk verdict of such a sector must be 1000. The all-ones
-tags of ``+test=tag_checks`` now escape, because namespaces 0 and 2 are type 1
-there. Every escape case also states the flags of its sectors and the status
-of its command, and the bench compares these with the ports apart from the
-model, so that a model with a wrong rule cannot hide a wrong verdict. A run
-fails when a stated outcome is not seen by its end.
-
-``+test=tag_checks`` writes types 2 and 3 into namespaces 8 to 12. A command
-in each 512-byte namespace of types 1, 2 and 3, in both guard formats, carries
-the application tag 0xFFFF alone, both tags with all bits set and the
-reference tag with all bits set alone, the first two with a wrong guard. With
-the 64-bit guard a fifth sector carries 0xFFFF and the reference tag
-0xFFFEFFFFFFFF. Further commands cover type 3 with 4096-byte sectors, type 3
-with the application tag check off, 0xFFFF under a zero mask, an expected tag
-of 0xFFFF that the PI misses in a masked bit, and expected reference tags
-with all bits set.
-
-``+test=transfer_error`` ends with a type 1 and a type 3 command of four
-escaped sectors with a wrong guard, whose last data read ends in error after
-20 idle host cycles, so sectors 0 and 1 must pass and the walk fails sectors 2
-and 3. ``+test=configuration`` ends with five commands of namespace 8 whose
-type is written in the cycle after the first one and between each two later
-ones (1, 3, 1 by a field of 0, 3 and 2), with every beat held until the last
-packet. In ``+test=core_reset`` namespace 2 is type 3 before each reset, and
-the first command after it must pass although every sector carries the
-application tag 0xFFFF and a wrong guard. ``+test=host_reset`` ends with
-namespace 8 at type 3 and two commands that must keep it, one taken before a
-0.5 ns host reset and allocated after it, and one taken after the reset.
-
-``+test=random`` starts each seed with namespaces 4 to 7 at types 2 and 3 in
-both guard formats, and its random configurations between commands draw the
-type field (0 to 3) with the sector size and guard format. Of the sectors
-without another fault, 40 % carry both tags all ones or, equally often, one of
-the other all-ones and one-bit-short tags of the cases above, and half of
-these also carry a guard or tag fault. With seeds 1 and 2 the bench reports
-48 of 176 checked sectors escaped at type 1, 23 of 91 at type 2 and 21 of 85
-at type 3 (4 of 20 with the 64-bit guard) in a sign-off run of the bench on
-the patched copy of commit ab8d8a9, and the same run, built in a scratch copy
-on the RTL of release 1.0, fails with 90 mismatches, the first a verdict of
-flags 0110 where 0000 is expected.
-
-On the RTL of release 1.0, which checks every sector, the five runs with
-escape cases failed on those cases alone, and the seven others passed (the
-random run then drew no escape values). Every
-verdict that the model rejected had also been rejected by the case's stated
-outcome. With a copy of the model that never escapes, the same five runs
-failed on the stated outcomes alone. On the patched copy, whose RTL has the
-rule, all twelve runs pass, and coverage holds 100 % of lines and 99.76 % of
-branches with the same excluded point (sign-off run of lock, design, bench and
-coverage on the patched copy, with the RTL, testbench and patches of commit
-dcd1b7e).
-
-``+test=tag_checks`` also carries tags that are one bit short of an escape
-value, so that an escape test that ignores one bit of a tag lets a failing
-sector through. A command of four sectors in each 512-byte namespace of types
-1, 2 and 3, in both guard formats, carries the application tags 0x7FFF and
-0xFFFE with the reference tag all ones, and the application tag 0xFFFF with
-bit 31 or bit 0 of the reference tag clear (0x7FFFFFFF and 0xFFFFFFFE with the
-16-bit guard, 0xFFFF7FFFFFFF and 0xFFFFFFFFFFFE with the 64-bit guard). Every
-sector has a wrong guard and tags that differ from the expected ones, so its
-flags must be 0111. Types 1 and 2 escape the last two sectors, whose flags
-must be 0000 there, and every such command must end with status 0111. Twelve
-commands of one sector follow whose tags equal the expected tags and whose
-guard alone is wrong, so their flags and status must be 0001. These carry the
-application tag 0x7FFF or 0xFFFE in the namespaces of types 1 and 2, both
-values with the reference tag all ones at type 3, and at type 3 also the
-application tag 0xFFFF with each of the four reference tags above. The run
-states 112 outcomes. With these cases the mutation test of the escape logic
-(``tests/escape_mutants.py``) catches all 14 of its mutants, among them the
-ones that test only 15 bits of the application tag and 31 bits of the
-reference tag.
-
-.. list-table:: Escape cases on the RTL of release 1.0, before the near-escape
-   cases
-   :header-rows: 1
-
-   * - Run
-     - Outcomes stated
-     - Misses of the stated outcomes
-     - Misses of the model
-   * - ``+test=tag_checks``
-     - 58
-     - 30
-     - 20
-   * - ``+test=transfer_error``
-     - 10
-     - 6
-     - 4
-   * - ``+test=configuration``
-     - 15
-     - 13
-     - 8
-   * - ``+test=core_reset``
-     - 10
-     - 10
-     - 8
-   * - ``+test=host_reset``
-     - 6
-     - 4
-     - 2
-
-Mutants of the escape values
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The mutants drawn by sign-off fall anywhere in the RTL, and none of those
-drawn on the release 1.1 copy fell in the escape logic. ``tests/escape_mutants.py``
-therefore plants a fixed list of 14 mutants there, each a change of one line
-of the patched copy that the interface forbids. Every mutant is built in a
-copy of the RTL with the bench's own Verilator options and run through the
-five runs that hold escape cases (``tag_checks``, ``transfer_error``,
-``configuration``, ``core_reset``, ``host_reset``), stopping at the first run
-that fails. The unmutated copy must first pass the same runs. A line that is
-not found exactly once, a build that fails and a surviving mutant each make
-the test fail, and ``make eco-mutants`` runs it in CI.
-
-The first run, on the testbench patch before the near-escape cases above,
-caught 12 of the 14 in 14 min 49 s with four threads. No sector then carried
-an application tag of 0x7FFF, and no type 3 sector an application tag of
-0xFFFF with a reference tag of 0x7FFFFFFF, so a 15-bit application test and a
-31-bit reference test changed no verdict. With the near-escape cases all 14
-are caught (13 min 42 s), as the table gives.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Result
-   * - ``application_tag_15_bits``
-     - Application tag all-ones test on bits 14:0
-     - ``tag_checks`` (survived before the near-escape cases)
-   * - ``reference_tag_31_bits``
-     - Reference tag all-ones test on bits 30:0
-     - ``tag_checks`` (survived before the near-escape cases)
-   * - ``reference_high_never_tested``
-     - Bits 47:32 of the reference tag never tested
-     - ``tag_checks``
-   * - ``guard_64_inverted``
-     - Bits 47:32 tested with the 16-bit guard instead of the 64-bit guard
-     - ``tag_checks``
-   * - ``type_3_inverted``
-     - Type 3 select inverted
-     - ``tag_checks``
-   * - ``type_3_other_entry``
-     - Type 3 bit taken from the other context entry
-     - ``tag_checks``
-   * - ``type_ignored``
-     - Escape on the application tag alone at every type
-     - ``tag_checks``
-   * - ``write_keeps_application_error``
-     - Application tag error of an escaped PI written
-     - ``tag_checks``
-   * - ``write_keeps_reference_error``
-     - Reference tag error of an escaped PI written
-     - ``tag_checks``
-   * - ``write_keeps_guard_check``
-     - Guard check enable of an escaped PI written
-     - ``tag_checks``
-   * - ``table_type_nonzero``
-     - Namespace table sets type 3 for every nonzero type field
-     - ``tag_checks``
-   * - ``table_type_not_reset``
-     - Type 3 bits of the namespace table kept through a core reset
-     - ``core_reset``
-   * - ``context_namespace_index``
-     - Context word takes the type 3 bit of the namespace at packet bits 4:1
-     - ``tag_checks``
-   * - ``context_bit_104``
-     - Unpacker takes the type 3 bit from context bit 104
-     - ``tag_checks``
-
 Make targets
 ------------
 
@@ -1202,11 +1207,14 @@ Not covered
 - Commands of more than 256 sectors and nonzero reserved packet bits.
   ``LANES`` = 2 is refused at elaboration. Types 1 and 2 cannot be told
   apart at the ports, because the type changes only the escape.
-- In release 1.1 the random run's draws of transfer errors are unchanged,
-  but the escape draws shift its random sequence. Seeds 1 and 2 now give 425
-  verdicts, 4 of them with the transfer error flag, where the testbench of
-  release 1.0 gives 583 and 28. Type 3 with the 64-bit guard had 20 checked
-  sectors in that run.
+- The random run's draws of transfer errors are those of the testbench
+  without protection types, but the escape draws shift its random sequence.
+  Seeds 1 and 2 give 425 verdicts, 4 of them with the transfer error flag,
+  where the testbench of release 1.0 gave 583 and 28. Type 3 with the 64-bit
+  guard had 20 checked sectors in that run.
+- The fixed mutants of the escape logic (see "Mutants of the escape logic")
+  are no longer run, and sign-off's own draw of mutants may again leave that
+  logic out.
 - Traffic that the interface forbids (beats for a slot that awaits nothing,
   metadata reads that do not end on a PI boundary, a command for a slot whose
   status has not left) is never sent.

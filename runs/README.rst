@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder.
+Each run that decided something has a record in this folder. The releases,
+the runs that signed them off and the figures of release 1.1 beside those of
+release 1.0 are gathered in the record "Release history".
 ``signoff.csv`` holds the main figures of the closure layout, written by
 ``signoff run --record``, against which the sign-off check
 ``record`` holds later runs. Setup slack is
