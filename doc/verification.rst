@@ -1213,8 +1213,24 @@ Not covered
   where the testbench of release 1.0 gave 583 and 28. Type 3 with the 64-bit
   guard had 20 checked sectors in that run.
 - The fixed mutants of the escape logic (see "Mutants of the escape logic")
-  are no longer run, and sign-off's own draw of mutants may again leave that
-  logic out.
+  are no longer run, and sign-off's own draw of mutants leaves that logic
+  out: neither the draw of the sign-off run nor a second draw for review
+  (``signoff run --only mutants --seed 2`` on commit 99c843f's RTL, 53
+  mutants, 43 caught, 3 equivalent) put a mutant there.
+- That second draw left seven survivors, which have no test yet:
+
+  - ``pi_trk_status`` line 45, the completion of slot 179 stuck at 0 in the
+    status lookup;
+  - ``pi_acc_scheduler`` line 121, ``reading[3]`` inverted in the second
+    merge;
+  - ``pi_ingress_host`` line 132, ``~acknowledge`` inverted, and ``state ==
+    OPEN`` stuck at 1, in the opening of the host handshake;
+  - ``pi_crc_shift_stage`` line 43, bit 55 of the 16-bit product of stage 2
+    inverted, a bit that the 16-bit guard never reads (not proved);
+  - ``pi_crc_lanes`` line 160, ``stage_high[7]`` stuck at 0 in the early
+    announcement of an update;
+  - ``pi_acc_unpack`` line 250, the room test of the waiting beat stuck at 0
+    in ``released_ready``.
 - Traffic that the interface forbids (beats for a slot that awaits nothing,
   metadata reads that do not end on a PI boundary, a command for a slot whose
   status has not left) is never sent.
