@@ -10,7 +10,13 @@ of the signed-off layout that led to the changes after the RTL freeze, and rows
 from V1-1 on come from the review of the scheduling that bounds the verdict
 latency under bank contention. Rows W1 to W4 come from the review of release
 1.0, and rows E1 to E5 from the review of the protection-type escape of
-release 1.1 in the interface and the specification. A fault is
+release 1.1 in the interface and the specification. Rows X1 to X6 are
+findings on release 1.1 and its records, and rows N1 to N5 on the spare cells
+and the separately synthesized datapath of release 2.0. Rows R1 to R8 come
+from a review of the changed sections of the specification and the floorplan
+of release 2.0 (the escape as part of the design, the datapath synthesis and
+the spares) by a reviewer who had no part in them, on a placed layout before
+the spare plan took its final form. A fault is
 high when it can give a wrong verdict or status, lose data or hang a port, and
 medium when it breaks an ordering rule within a margin of a few cycles or
 misses a rate, a timing budget or a layout target. Bench runs are named as in
@@ -411,3 +417,166 @@ the Braeburn-PI verification.
        the case of a 48-bit tag with an upper bit clear, and the
        specification cites the interface.
      -
+   * - X1
+     - medium
+     - No ECO on the flat synthesis can pass the sign-off equivalence check.
+       A synthesis of the changed RTL maps the lane CRC XOR trees otherwise
+       than the released netlist, and the check of release 1.1 left 42 lane
+       CRC registers undecided between the ECO's netlist and the resynthesized
+       RTL.
+     - The lane XOR datapath (``pi_crc_granule_matrix`` and
+       ``pi_crc_step_matrix``, each with the registers that its XOR trees
+       read) is synthesized apart and joined into the flat netlist, so a
+       change elsewhere leaves its gates as they were. A scratch synthesis of
+       the RTL of release 1.0 and of release 2.0 must give the same datapath
+       gates.
+     - ``make datapath-compare`` at commit c4dc865: all 11,079 datapath cells
+       the same at 4 and 8 threads (run record "Release 2.0"); the
+       sign-off ``equiv`` check of the release run
+   * - X2
+     - medium
+     - The layout holds no spare cells, so any fix after tape-out needs new
+       base layers.
+     - Clusters of spare cells are placed in the core (Braeburn-PI floorplan,
+       "Spare cells"), and the integration notes say how a metal-only change
+       uses them.
+     - spare table of the layout of commit a43833a; ``make check-spares`` in
+       CI and in ``make signoff`` at commit 9c216eb
+   * - X3
+     - low
+     - The README ran to about 300 lines, most of them release history, before
+       it came to building and testing.
+     - The README opens with the design, the layout picture, the targets and a
+       table of releases. The history moved, with its figures, to the record
+       "Release history".
+     - docutils check of the README
+   * - X4
+     - low
+     - The verdict-latency row gave the directed worst cases (16 after a data
+       beat, 14 after a PI) as if they were the run's figures. The closure
+       run recorded 14 and 8, which count only verdicts whose last beat was
+       read alone.
+     - The row gives the figures that the run printed and what they count,
+       beside the directed cases and how each of those is measured.
+     - closure run (``bench_worst_latency_data``, ``bench_worst_latency_pi``);
+       latency, cases ``data_worst`` and ``pi_worst``
+   * - X5
+     - low
+     - The manifest of the hand-off set cited the closure run, which ended in
+       SIGNOFF FAIL, and not the release run.
+     - The manifest is written only from a passing run of the release bars,
+       and ``make signoff`` runs the release bars.
+     - ``make handoff`` in ``make signoff`` at commit 9c216eb; the manifest
+       script refused the report of a run that was no release run
+   * - X6
+     - low
+     - The ECO script and the equivalence make rules of release 1.1 repeated
+       code.
+     - Both left the tree with the ECO flow.
+     - commits b70b7ee and 15133c2
+   * - N1
+     - medium
+     - A metal-only fix that stores a new memory bit drives a data pin that
+       is tied today and has no hold buffers. A spare flop alone misses the
+       SRAM hold time at FF by about 20 ps.
+     - Spare delay buffers stand in the pin channels of the memories.
+     - spare table of the layout of commit a43833a (ten memories, five
+       buffers and a tie each)
+   * - N2
+     - medium
+     - A fix to a lane's byte masking would change RTL inside a block that is
+       synthesized apart, and the equivalence check would again be
+       undecided.
+     - Only the XOR datapath is synthesized apart. The byte masking, the
+       format selects, the shift and the merge stay in the flat synthesis.
+     - commit 6d0221e; Braeburn-PI specification, "CRC lanes"
+   * - N3
+     - medium
+     - Spares spread in proportion to the logic would put most of them among
+       the lanes, away from the units that a fix is likely to touch.
+     - Spares are placed by fix site, each cluster beside the registers of
+       the unit it serves.
+     - spare table of the layout of commit a43833a: 19 of 1,844 cluster
+       cells among the lanes
+   * - N4
+     - low
+     - A tie cell for each tied spare input adds about 5,700 cells.
+     - The spares of a cluster share its tie cells, and the ties are counted
+       in the cell budget.
+     - layout of commit a43833a: 84 tie-lows and 74 tie-highs, against 3,279
+       for a tie on every tied input
+   * - N5
+     - low
+     - The kit has no two-input multiplexer, so no spare can stand in for
+       one.
+     - An AO22 with an inverter on one select input serves as the
+       multiplexer, and the clusters hold AO22 cells and inverters for it.
+     - spare table of the layout of commit a43833a: an AO22 and eight
+       inverters in every cluster but the lanes'
+   * - R1
+     - medium
+     - The clusters were centred on all of a site's registers, most of them
+       the tracker's per-slot counters, so release 1.1's own fix sites lay 21
+       to 27 um from the nearest cluster (``namespace_type_3`` of the command
+       port, the unpacker's ``escapes``), and five clusters stood away from
+       their own unit.
+     - Clusters are centred by k-means over the registers of the likely fix
+       logic only: the tracker without its counters, the tag map without its
+       per-tag state and data, the ingress control without its data, and the
+       lane control.
+     - spare stage of commit a43833a
+   * - R2
+     - medium
+     - The floorplan gave the lanes inverters and buffers only because a fix
+       there would change logic built apart, while the specification keeps
+       the byte masks, the shift control and the format selects flat so that
+       they can be fixed. A format select fix needs an AO22 and an inverter,
+       which the lane cluster lacked.
+     - The floorplan gives the right reason: lane control fixes are flat and
+       take the nearest clusters of the accumulator, the tag map or the
+       ingress, and the lanes keep a cluster of inverters and buffers beside
+       their control registers to limit congestion.
+     - spare stage and floorplan of commit a43833a
+   * - R3
+     - low
+     - The mix counted each master of release 1.1's edit list as one spare,
+       though an AND or OR gate takes a NAND2 or NOR2 and an inverter and a
+       wide or compound gate several spares.
+     - The mix is derived from the change rebuilt from spares (457 spares for
+       199 cells), and every cluster holds one cell of each kind.
+     - spare stage of commit a43833a
+   * - R4
+     - low
+     - Three figures of the tie loads did not match the placed layout.
+     - The figures are those of the layout that the spare table names.
+     - spare table of the layout of commit a43833a
+   * - R5
+     - low
+     - A site with more clusters than spares of a kind left some clusters
+       without that kind, so nine accumulator clusters could build no
+       multiplexer.
+     - Every cluster holds every kind (a fixed cluster of 23 spares).
+     - spare table of the layout of commit a43833a
+   * - R6
+     - low
+     - The floorplan said every spare is outside the dont-use list, but the
+       scan flop master is on it.
+     - The scan flop is named as the exception.
+     - floorplan of commit 05658c9
+   * - R7
+     - low
+     - Only two ``host_clk`` spare flops existed, 14 to 19 um from the host
+       control registers.
+     - Two clusters at the host-side control registers hold three
+       ``host_clk`` flops each.
+     - spare table of the layout of commit a43833a (six ``host_clk`` flops)
+   * - R8
+     - low
+     - Delay buffers stood at every memory, though 18 of the 28 have no tied
+       data bit and so can store no new bit, and the check did not tie a
+       buffer to its own memory.
+     - Only memories with tied data bits keep delay buffers, and the spare
+       table fails unless each such memory keeps five buffers and a tie
+       within 6 um.
+     - spare table and check of commit a43833a; the check failed on a copy
+       of the routed DEF without one delay buffer of the high context memory

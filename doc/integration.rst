@@ -2,7 +2,7 @@ Braeburn-PI integration
 =======================
 
 Braeburn-PI (``braeburn_pi``) is one flat hard block in ASAP7. Its die is
-302.022 x 188.730 um and holds 124,453 placed cells besides taps and
+302.022 x 188.730 um and holds 123,269 placed cells besides taps and
 fillers, and 28 memory macros. ``core_clk`` runs at 1.35 GHz (740.7 ps) and
 ``host_clk`` at 500 MHz (2.000 ns), and the two are asynchronous. Signals
 route on M2 to M7 inside the block. M8 and M9 carry its power grid, and the
@@ -10,28 +10,20 @@ straps of both layers are its supply pins. The block is delivered as the set
 of views that ``make handoff`` writes into ``build/handoff``, described under
 `Views`_.
 
-Unless a figure names another run, the figures here come from the closure
-layout of commit 2ba7d74 (``make gds``, eight threads), from the project's
-own checks on that layout, and from the timing views and standalone SDC
+Unless a figure names another run, the figures here are those of release
+2.0, the layout of commit a43833a (``make gds``, eight threads), with the
+project's own checks on that layout and the timing views and standalone SDC
 files written from it with the scripts of ``make handoff``. The figures that
-only a sign-off run gives come from the closure run, the whole sign-off run
-of ``make signoff`` on a clean checkout of commit b84a9b4 (run record
-"Closure and release 1.0"). No layout input changed between the two commits,
-and the closure run built the same layout again and wrote its hand-off set
-from it. These figures are the clock arrival by corner, the IR drop,
-sign-off's own slack, parasitics and rule-check markers, and the check of the
-views against sign-off.
-
-The closure run ended in SIGNOFF FAIL on one item of its fault checks,
-``pin_wrong_edge``. That item moves one pin to a wrong edge and expects
-``make check-floorplan`` to fail for it, but the command already failed on
-the unchanged layout, on the floorplan utilization listed under `Open
-items`_. The sign-off configuration was changed after the run so that this
-item keeps the listed utilization open. Every other check of the run passed
-or did not apply, including each check whose figures are given here.
-The release bars (``signoff run --release``) then ran on the same layout
-with the changed configuration and the record that the closure run wrote,
-and ended in ``SIGNOFF PASS braeburn_pi: 30 passed; not applicable: frozen, antenna, rebuilt, levels``.
+only a sign-off run gives come from the whole sign-off run with ``--record``
+on that layout, whose record is committed at 9c216eb (run record "Release
+2.0"). These figures are the clock arrival by corner, the IR drop, sign-off's
+own slack, parasitics and rule-check markers, and the check of the views
+against sign-off. The run ended in ``SIGNOFF PASS braeburn_pi: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record``. The release run of
+``make signoff`` on a clean checkout of commit 9c216eb then built the same
+layout byte for byte and gave the same figures (``SIGNOFF PASS braeburn_pi:
+30 passed``, its record check 19 of 19), and its hand-off set is the one that
+the chip takes.
 
 Pins
 ----
@@ -46,6 +38,14 @@ abstract LEF holds the exact shape of every pin.
 .. include:: pin_table.rst
 
 ``make pin-table`` writes the table above from the final DEF.
+
+Release 2.0 keeps every pin on the edge, layer and order of release 1.0, but
+the pin placement chose new places inside the same edge regions for 248 of
+the 797 pins, because it places them by the logic that they meet. The
+``cmd_`` pins moved by up to 82.8 um along the west edge and the ``vrd_`` and
+``sts_`` pins by up to 39.1 um along the east edge, and every other pin by at
+most 4.4 um (the final DEFs of release 1.0 and of commit a43833a compared pin
+by pin). The top level's routes to these pins change with the new abstract.
 
 Clocks
 ------
@@ -67,20 +67,20 @@ registers, so a neighbouring block balances its own registers to that mean.
      - ``host_clk`` min (ps)
      - ``host_clk`` max (ps)
    * - SS
-     - 194.4
-     - 255.9
-     - 116.3
-     - 126.7
+     - 199.5
+     - 258.2
+     - 99.9
+     - 111.2
    * - TT
-     - 151.4
-     - 202.0
-     - 92.0
-     - 100.1
+     - 158.5
+     - 204.0
+     - 78.9
+     - 87.8
    * - FF
-     - 128.5
-     - 174.1
-     - 78.5
-     - 86.0
+     - 136.7
+     - 178.3
+     - 66.9
+     - 75.2
 
 These values are nominal, without the on-chip derates (see `Views against
 sign-off`_), so the chip derates them like its own clock cells.
@@ -99,48 +99,48 @@ clock pin.
      - Latest (ps)
      - Skew (ps)
    * - ``core_clk`` registers
-     - 23,071
-     - 250.8
-     - 277.7
-     - 26.9
+     - 23,163
+     - 258.7
+     - 280.2
+     - 21.5
    * - ``core_clk`` port registers
      - 815
-     - 252.3
-     - 275.0
-     - 22.7
+     - 260.1
+     - 277.5
+     - 17.4
    * - ``core_clk`` memory clock pins
      - 28
-     - 219.3
-     - 271.8
-     - 52.4
+     - 224.9
+     - 275.3
+     - 50.4
    * - ``host_clk`` registers
-     - 614
-     - 142.2
-     - 147.1
-     - 4.9
+     - 620
+     - 125.2
+     - 131.8
+     - 6.7
    * - ``host_clk`` port registers
      - 547
-     - 142.2
-     - 147.1
-     - 4.9
+     - 125.3
+     - 131.8
+     - 6.6
    * - ``host_clk`` register file ``wclk`` pins
      - 9
-     - 98.7
-     - 101.2
-     - 2.4
+     - 94.3
+     - 100.0
+     - 5.7
 
-The registers' mean arrival is 260.2 ps on ``core_clk`` and 144.7 ps on
-``host_clk``. No port register lies more than 14.8 ps from that mean on
-``core_clk``, or more than 2.5 ps on ``host_clk``. The memory clock pins of
-``core_clk`` arrive between 40.9 ps before and 11.6 ps after the register
-mean, and the ``wclk`` pins 43.5 to 46.0 ps before it, within the targets of
+The registers' mean arrival is 268.2 ps on ``core_clk`` and 128.5 ps on
+``host_clk``. No port register lies more than 9.3 ps from that mean on
+``core_clk``, or more than 3.3 ps on ``host_clk``. The memory clock pins of
+``core_clk`` arrive between 43.3 ps before and 7.2 ps after the register
+mean, and the ``wclk`` pins 28.6 to 34.2 ps before it, within the targets of
 the Braeburn-PI floorplan, "Clocking".
 
-The closure run measured the arrival at each register midway between its
+The sign-off run measured the arrival at each register midway between its
 early and late arrival, with the port's driver counted and the memories left
 out. Its mean is the reference of the port budgets.
 
-.. list-table:: Clock arrival at the registers, closure run, functional mode
+.. list-table:: Clock arrival at the registers, sign-off run, functional mode
    :header-rows: 1
 
    * - Clock, corner
@@ -150,46 +150,46 @@ out. Its mean is the reference of the port budgets.
      - Skew (ps)
      - Skew of the port registers (ps)
    * - ``core_clk``, SS
-     - 231.0
-     - 239.4
-     - 255.7
-     - 24.7
-     - 14.9
-   * - ``core_clk``, TT
-     - 179.6
-     - 187.2
-     - 201.4
-     - 21.9
-     - 12.6
-   * - ``core_clk``, FF
-     - 151.9
-     - 159.7
-     - 173.4
+     - 236.4
+     - 246.0
+     - 257.9
      - 21.5
-     - 11.2
+     - 8.5
+   * - ``core_clk``, TT
+     - 184.2
+     - 193.5
+     - 202.4
+     - 18.2
+     - 7.8
+   * - ``core_clk``, FF
+     - 155.5
+     - 166.0
+     - 176.5
+     - 21.0
+     - 9.0
    * - ``host_clk``, SS
-     - 130.7
-     - 132.9
-     - 135.1
-     - 4.4
-     - 2.2
+     - 114.9
+     - 117.6
+     - 120.6
+     - 5.8
+     - 3.0
    * - ``host_clk``, TT
-     - 101.0
-     - 102.8
-     - 104.8
-     - 3.8
-     - 2.0
+     - 88.2
+     - 90.3
+     - 93.3
+     - 5.1
+     - 3.0
    * - ``host_clk``, FF
-     - 84.6
-     - 86.7
-     - 88.7
-     - 4.2
-     - 2.2
+     - 73.1
+     - 75.5
+     - 78.5
+     - 5.4
+     - 3.0
 
 The skew of the port registers is the largest distance of a register on a
 port path from the mean, taken over 813 such registers on ``core_clk`` and
 545 on ``host_clk``. Sign-off allows 37.0 ps on ``core_clk`` and 100 ps on
-``host_clk`` in the functional mode, and no port register of the closure run
+``host_clk`` in the functional mode, and no port register of the sign-off run
 exceeds its allowance.
 
 Resets
@@ -245,7 +245,7 @@ register. The budgets below are the time outside the block, counted from the
 mean clock arrival at the registers (see `Clocks`_) in the SDC by a reference
 register. They apply at every corner, with 5 % on-chip variation on cells
 and wires and 10 % on the memories. With them the flow's timer finds
-+59.7 ps of setup slack at SS and +6.6 ps of hold slack at FF on the final
++49.8 ps of setup slack at SS and +6.3 ps of hold slack at FF on the final
 database.
 
 .. list-table:: Port budgets, functional mode
@@ -372,59 +372,59 @@ every chain was flushed by the shift simulation (``make scan-sim``).
      - ``scan_out`` polarity
    * - 0
      - ``core_clk``
-     - 3,845
+     - 3,860
      - 16.140
      - 19.980
-     - inverted
+     - true
    * - 1
      - ``core_clk``
-     - 3,844
+     - 3,860
      - 52.428
      - 56.268
      - true
    * - 2
      - ``core_clk``
-     - 3,845
+     - 3,860
      - 88.716
      - 88.620
-     - inverted
+     - true
    * - 3
      - ``core_clk``
-     - 3,844
+     - 3,859
      - 179.244
-     - 182.988
-     - true
+     - 183.180
+     - inverted
    * - 4
      - ``core_clk``
-     - 3,845
+     - 3,860
      - 224.556
-     - 224.652
-     - inverted
+     - 225.036
+     - true
    * - 5
      - ``core_clk``
-     - 3,844
+     - 3,860
      - 269.868
-     - 270.348
+     - 270.444
      - true
    * - 6
      - ``host_clk``
-     - 306
+     - 309
+     - 118.956
      - 118.860
-     - 119.436
-     - true
+     - inverted
    * - 7
      - ``host_clk``
-     - 305
+     - 308
      - 133.932
-     - 135.372
-     - inverted
+     - 137.868
+     - true
 
-All 23,678 scan flops are on a chain. All scan ports are on the south edge,
+All 23,776 scan flops, the spare flops among them, are on a chain. All scan ports are on the south edge,
 with ``scan_en`` at 156.972 um. In the shift mode both clocks run at 200 MHz
 (5.0 ns) and every port has 2000 ps (40 % of the period) outside, counted
 from the mean register arrival as in the functional mode. ``scan_en`` must
 be 0 in functional operation, and the functional constraints hold it there
-by case analysis. It drives 23,688 loads (the scan flops and the test
+by case analysis. It drives 23,786 loads (the scan flops and the test
 enables of the ten clock gates) through a buffer tree whose root sits beside
 the pin, with six or seven buffers between the pin and each load.
 
@@ -442,13 +442,13 @@ chains of both domains. The clean read of the standalone shift SDC at SS
      - Endpoint
      - Delay from the pin (ps)
    * - setup
-     - 2371.9
-     - ``u_ingress.u_host.write_data[82]$_DFF_P_`` (``host_clk``), SE pin
-     - 372.7
+     - 2328.4
+     - ``u_ingress.u_host.write_data[468]$_DFF_P_`` (``host_clk``), SE pin
+     - 410.9
    * - hold
-     - 52.8
-     - ``u_lanes.g_lane[0].u_granule.data_middle[222]$_DFF_P_`` (``core_clk``), SE pin
-     - 214.6
+     - 89.6
+     - ``u_tracker.u_counters.g_slot[33].u_slot.active$_SDFF_PP0_`` (``core_clk``), SE pin
+     - 273.7
 
 Power
 -----
@@ -483,9 +483,9 @@ holds a 0.032 um square pin shape on M7 at the north and south end of each
 M7 strap of the inner grid, which joins M8 inside the block.
 
 The IR drop limit is 3 % of the 0.7 V supply on each rail, shared by the block
-and the chip, because their drops add. The closure run found a static drop of
-2.67 % (18.7 mV) on ``VDD`` and 2.45 % (17.2 mV) on ``VSS`` inside the block.
-That leaves 0.33 % (2.3 mV) on ``VDD`` and 0.55 % (3.8 mV) on ``VSS`` to the
+and the chip, because their drops add. The sign-off run found a static drop of
+2.65 % (18.6 mV) on ``VDD`` and 2.47 % (17.3 mV) on ``VSS`` inside the block.
+That leaves 0.35 % (2.4 mV) on ``VDD`` and 0.53 % (3.7 mV) on ``VSS`` to the
 chip's grid up to the block's pins. The analysis placed ideal supplies on the
 90 pin shapes of each net on M9 and none on the M8 pins, so a chip that joins
 the block on M8 alone was not analysed. The memories' power in that analysis
@@ -567,9 +567,16 @@ run of the release bars.
      -
 
 The PDK has one set of RC rules, so a single extraction serves every corner
-and the three SPEF files are equal (the manifest shows one checksum). Sign-off
-extracts its own parasitics, with coupling, and the closure run found
-259.3 pF of wire capacitance at every corner.
+and the three SPEF files are equal (one file with two links). Sign-off
+extracts its own parasitics, with coupling, and the sign-off run found
+258.7 pF of wire capacitance at every corner.
+
+The views of release 2.0 quoted here were written from the layout and the
+sign-off run with ``--record``. ``make handoff`` writes a manifest only for a
+passing release run, so the set that the chip takes is the one that ``make
+signoff`` wrote with the release run at commit 9c216eb. Its manifest names
+that run, and its views gave the same clock insertion and the same view
+check (1172 of 1172 arcs within 25 ps).
 
 The standalone SDC files are written by ``scripts/write_sdc.tcl``, which
 reads the mode's constraints on the final database with the SS, TT and FF
@@ -590,23 +597,23 @@ after the read. Both files of this layout read cleanly. The timer's
      - Setup slack (ps)
      - Hold slack (ps)
    * - ``func``
-     - 59.7
-     - 28.0
+     - 44.9
+     - 25.7
    * - ``shift``
-     - 370.3
-     - 28.0
+     - 534.4
+     - 25.7
 
-On its own parasitics, the closure run found 63.2 ps of setup and 27.0 ps of
-hold slack at SS in the functional mode, and its worst hold slack is 5.8 ps
+On its own parasitics, the sign-off run found 46.7 ps of setup and 25.2 ps of
+hold slack at SS in the functional mode, and its worst hold slack is 4.8 ps
 at FF. Its shift mode leaves ``scan_en`` free, as the standalone shift SDC
-does. The least setup slack of that mode at SS is 372.8 ps, a recovery
+does. The least setup slack of that mode at SS is 529.9 ps, a recovery
 check on the ``set_max_delay`` path from ``core_rst_n`` to the reset pin of
-the ``tag_ready`` register. The worst register setup path of the shift mode
-has 611.0 ps.
+the ``cmd_ready`` register. The worst register setup path of the shift mode
+has 590.9 ps.
 
-The rule-check markers are those of the sign-off DRC deck. In the closure run
-the deck ran on 118 of the die's 589 windows. Of its 258 rules, the judged
-ones have no marker. The file also holds the 71,942 markers of twelve rules
+The rule-check markers are those of the sign-off DRC deck. In the sign-off
+run the deck ran on 118 of the die's 589 windows. Of its 258 rules, the judged
+ones have no marker. The file also holds the 75,051 markers of ten rules
 that stock blocks break too, which the run does not judge.
 
 Views against sign-off
@@ -623,13 +630,14 @@ read at 16 ps slew on the clock and data pins (the slew of the
 plus the capacitance of its own wire, which the view gives as the pin's
 capacitance. An arc passes within 25 ps. The check covers every output and
 the inputs ``cpl_data``, ``cmd_valid`` and ``tag_valid``, 1172 arcs. On the
-views of the closure layout against the closure run, all 1172 pass.
+views of release 2.0 against its sign-off run with ``--record`` (``make
+check-views SIGNOFF_RUN=build/signoff/record``), all 1172 pass.
 ``make check-views-broken`` moves the ``cmd_valid`` setup arc of a copy by
 60 ps and passes only because the check then fails. On the views of commit
 02bfac8, the check's first version read the output tables at the external
 load alone, which put ``scan_out[7]`` 211 ps below sign-off.
 
-.. list-table:: Views against sign-off, closure run, SS, functional mode
+.. list-table:: Views against sign-off, release 2.0, SS, functional mode
    :header-rows: 1
 
    * - Port
@@ -639,69 +647,69 @@ load alone, which put ``scan_out[7]`` 211 ps below sign-off.
      - Difference (ps)
    * - ``cpl_data[0]``
      - setup
-     - -6.9
-     - -11.0
-     - +4.0
+     - 11.6
+     - 8.0
+     - +3.7
    * - ``cpl_data[0]``
      - hold
-     - 58.0
-     - 74.0
-     - -16.0
+     - 37.8
+     - 53.3
+     - -15.5
    * - ``cmd_valid``
      - setup
-     - 72.2
-     - 86.5
-     - -14.3
+     - 106.7
+     - 113.7
+     - -7.1
    * - ``cmd_valid``
      - hold
-     - 167.9
-     - 169.7
-     - -1.8
+     - 151.2
+     - 152.0
+     - -0.8
    * - ``tag_valid``
      - setup
-     - 47.1
-     - 59.2
-     - -12.1
+     - 85.2
+     - 92.6
+     - -7.4
    * - ``tag_valid``
      - hold
-     - 168.3
-     - 168.4
-     - -0.1
+     - 145.7
+     - 150.0
+     - -4.2
    * - ``vrd_valid[0]``
      - clock to output, max
-     - 407.2
-     - 401.6
-     - +5.6
+     - 392.6
+     - 382.9
+     - +9.7
    * - ``vrd_valid[0]``
      - clock to output, min
-     - 382.2
-     - 396.1
-     - -14.0
+     - 370.9
+     - 383.7
+     - -12.8
    * - ``vrd_valid[1]``
      - clock to output, max
-     - 399.7
-     - 391.3
-     - +8.4
+     - 397.8
+     - 389.3
+     - +8.5
    * - ``vrd_valid[1]``
      - clock to output, min
-     - 373.1
-     - 385.8
-     - -12.6
+     - 371.5
+     - 384.9
+     - -13.4
    * - ``sts_valid``
      - clock to output, max
-     - 443.4
-     - 436.8
-     - +6.7
+     - 457.9
+     - 458.4
+     - -0.4
    * - ``sts_valid``
      - clock to output, min
-     - 418.3
-     - 427.9
-     - -9.7
+     - 432.6
+     - 447.2
+     - -14.6
 
 The differences are computed from the unrounded values, so a row can differ
 by 0.1 ps from its own columns.
 
-.. list-table:: Spread of the differences over the compared arcs
+.. list-table:: Spread of the differences over the compared arcs, release 2.0
    :header-rows: 1
 
    * - Arc
@@ -711,31 +719,33 @@ by 0.1 ps from its own columns.
      - Largest (ps)
    * - input setup
      - 514
-     - -14.3
-     - +3.0
-     - +6.5
+     - -7.4 (``tag_valid``)
+     - +3.7
+     - +7.7
    * - input hold
      - 514
-     - -18.4
-     - -15.2
-     - -0.1
+     - -19.3 (``cpl_data[313]``)
+     - -16.3
+     - -0.8
    * - clock to output, max
      - 72
-     - -15.4
-     - +5.6
-     - +12.8
+     - -16.5 (``scan_out[7]``)
+     - +7.3
+     - +16.8
    * - clock to output, min
      - 72
-     - -20.6 (``sts_command[6]``)
-     - -13.7
-     - -5.5
+     - -16.4 (``vrd_slot[1]``)
+     - -14.1
+     - -2.2
 
-The differences were traced on the closure hand-off in a flat session of its
-netlist, SS parasitics and functional SDC with the ports' drivers (``make
-port-paths``, which writes ``handoff_port_paths.rpt`` in the build folder).
-The same session was read a second time with ``braeburn_pi.model.sdc`` and a
-16 ps transition on every input, which is how the view is read. Three causes
-were seen:
+The differences were traced on release 1.0's hand-off (the closure layout of
+commit 2ba7d74 and its sign-off run) in a flat session of its netlist, SS
+parasitics and functional SDC with the ports' drivers (``make port-paths``,
+which writes ``handoff_port_paths.rpt`` in the build folder). The same
+session was read a second time with ``braeburn_pi.model.sdc`` and a 16 ps
+transition on every input, which is how the view is read. The figures below
+are release 1.0's. The trace was not repeated for release 2.0, whose medians
+above lie within 2 ps of release 1.0's. Three causes were seen:
 
 - Sign-off drives each input, clocks included, with ``BUFx2_ASAP7_75t_L``,
   which the views leave out. At SS the clock ports' drivers add 5.7 to
@@ -755,7 +765,7 @@ were seen:
   within 0.5 ps, and its input setup and hold paths match it within 0.4 ps
   without dividing.
 
-.. list-table:: View against the flat session without drivers, closure hand-off, SS
+.. list-table:: View against the flat session without drivers, release 1.0 hand-off, SS
    :header-rows: 1
 
    * - Port
@@ -815,7 +825,7 @@ Spare cells
 The block holds clusters of spare cells so that a fix can be made in the
 metal layers alone. Where the clusters stand and which cells they hold is
 given in the Braeburn-PI floorplan, "Spare cells", with a table of them by
-site and kind. In short, 74 clusters of 23 spares and a shared tie pair stand
+site and kind. In short, 73 clusters of 23 spares and a shared tie pair stand
 among the accumulator, the tracker, the tag map and the ingress control, and
 one cluster of inverters and buffers among the lanes. A cluster holds
 inverters, buffers, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2 and AO22

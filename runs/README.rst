@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record in this folder. The releases,
 the runs that signed them off and the figures of release 1.1 beside those of
-release 1.0 are gathered in the record "Release history".
-``signoff.csv`` holds the main figures of the closure layout, written by
+release 1.0 are gathered in the record "Release history", and those of
+release 2.0 in the record "Release 2.0".
+``signoff.csv`` holds the main figures of the layout of release 2.0, written by
 ``signoff run --record``, against which the sign-off check
 ``record`` holds later runs. Setup slack is
 at the SS corner, hold at the FF corner once the clock tree is built (before
@@ -177,6 +178,34 @@ routing, DRC the router's own count of violations.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS for release 1.0; SIGNOFF OPEN for release 1.1 (``equiv``)
+   * - release 2.0 RTL, flat synthesis, four threads ("Release 2.0",
+       datapath synthesis)
+     - placement
+     - +42.7
+     - 0
+     - +12.4 (ideal clocks)
+     -
+     -
+     - 108,171 synthesized, 125,355 placed
+   * - release 2.0 RTL, lane datapath synthesized apart, no spares, four
+       threads (same record)
+     - GDS
+     - +54.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 105,564 synthesized, 115,647 placed
+   * - release 2.0, layout of a43833a with spares (same record, "Layout and
+       sign-off")
+     - GDS, whole sign-off with ``--record``, release bars by ``make
+       signoff`` from a clean checkout of 9c216eb
+     - +49.8 (sign-off +46.7)
+     - 0
+     - +6.3 (sign-off +4.8)
+     - 0
+     - 0 (sign-off deck 0)
+     - 105,536 synthesized (sign-off count), 123,269 placed; SIGNOFF PASS
 
 In the routed database of the earlier run (the row before the last): insertion delay at SS 271.8 ps mean and 304.2 ps
 max on ``core_clk`` (skew 74.7 ps), 130.9 ps mean and 135.0 ps max on
