@@ -80,3 +80,44 @@ proc expect_count {what list count} {
     error "expected $count $what, found [llength $list]"
   }
 }
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the clock port behind a register, back through clock gates and buffers
+proc clock_root {flop} {
+  set iterm [$flop findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set iterm [$gate findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$gate findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}

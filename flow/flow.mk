@@ -280,12 +280,16 @@ SPARE_DEF ?= $(LAYOUT)/3_place.def
 SPARE_TABLE_SOURCE ?= $(LAYOUT), commit $(LAYOUT_COMMIT)
 SPARE_LEFS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# spare_table OUTPUT
+define spare_table
+[ -f $(SPARE_DEF) ] || { echo "FAIL  no $(SPARE_DEF)"; exit 1; }
+python3 scripts/spare_table.py $(SPARE_DEF) $(1) --source "$(SPARE_TABLE_SOURCE)" --lef $(SPARE_LEFS)
+endef
+
 .PHONY: spare-table check-spares
 spare-table:
-	[ -f $(SPARE_DEF) ] || { echo "FAIL  no $(SPARE_DEF)"; exit 1; }
-	python3 scripts/spare_table.py $(SPARE_DEF) doc/spare_table.rst --source "$(SPARE_TABLE_SOURCE)" --lef $(SPARE_LEFS)
+	$(call spare_table,doc/spare_table.rst)
 
 # the same checks, with the table written into the build folder
 check-spares:
-	[ -f $(SPARE_DEF) ] || { echo "FAIL  no $(SPARE_DEF)"; exit 1; }
-	python3 scripts/spare_table.py $(SPARE_DEF) $(BUILD)/spare_table.rst --source "$(SPARE_TABLE_SOURCE)" --lef $(SPARE_LEFS)
+	$(call spare_table,$(BUILD)/spare_table.rst)

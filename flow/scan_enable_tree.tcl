@@ -45,11 +45,6 @@ foreach net $old_nets {
   odb::dbNet_destroy $net
 }
 
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # halves by the longer side until each cluster holds at most `limit` items
 proc clusters {items limit} {
   if {[llength $items] <= $limit} {
@@ -67,7 +62,7 @@ proc clusters {items limit} {
 set items {}
 foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend items [concat [centre_of [$iterm getInst]] [list $iterm]]
+    lappend items [concat [centre [$iterm getInst]] [list $iterm]]
   }
 }
 set loads [llength $items]

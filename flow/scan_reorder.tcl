@@ -1,10 +1,5 @@
 set block [ord::get_db_block]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc leaf_of {flop} {
   set net [[$flop findITerm CLK] getNet]
   expr {$net eq "NULL" ? "" : [$net getName]}

@@ -41,37 +41,6 @@ set sites [list \
     $lane_kinds]]
 set delays_per_memory 5
 
-# the clock port behind a register, back through clock gates and buffers
-proc clock_port {flop} {
-  set iterm [$flop findITerm CLK]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach port [$net getBTerms] {
-      return [$port getName]
-    }
-    set gate ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set gate [$candidate getInst]
-      }
-    }
-    if {$gate eq ""} {
-      return ""
-    }
-    set iterm [$gate findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$gate findITerm A]
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # row segments and the fixed cells in them
 set segments {}
 foreach row [$block getRows] {
@@ -177,11 +146,6 @@ proc place_cluster {insts x y} {
   }
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # kinds spread evenly through the list, so that every part of a cluster holds every kind
 proc interleave {counts} {
   set keyed {}
@@ -264,10 +228,11 @@ foreach {unit site} $sites {
       }
     }
     if {$member} {
-      lappend points [list {*}[centre $inst] [clock_port $inst]]
+      lappend points [list {*}[centre $inst] [clock_root $inst]]
     }
   }
   set centres [cluster_centres $points $count]
+  set kinds [interleave $counts]
 
   set site_cells 0
   for {set cluster 0} {$cluster < $count} {incr cluster} {
@@ -297,7 +262,7 @@ foreach {unit site} $sites {
     set cells [list $high $low]
     lappend protected $high $low
 
-    foreach kind [interleave $counts] {
+    foreach kind $kinds {
       if {$kind eq "flop" && $clock eq "host_clk"} {
         set kind host_flop
       }
@@ -370,4 +335,4 @@ global_connect
 # repairs must neither size nor remove a spare; the flops stay free for the tree builder
 set_dont_touch [get_cells [lmap inst $protected {$inst getName}]]
 set_dont_touch [get_nets spare_*]
-puts "spares: $total cells in clusters, [expr {$delays + $delays / $delays_per_memory}] at the memories"
+puts "spares: $total cells in clusters, [expr {$delays + $served}] at the memories"
