@@ -59,15 +59,16 @@ set_keep_hierarchy -ports $datapath
 
 read_sdc -read_dir /opt/signoff constraints/braeburn_pi.func.sdc
 
+# SYNTH_BORDERS names another border file, or none when empty
 set borders tools/lane_borders.txt
 if {[info exists ::env(SYNTH_BORDERS)]} {
   set borders $::env(SYNTH_BORDERS)
 }
-if {$borders ne "" && [file exists $borders]} {
-  synthesize -stages $out_dir/stages -content_names -borders $borders
-} else {
-  synthesize -stages $out_dir/stages -content_names
+set options [list -stages $out_dir/stages -content_names]
+if {$borders ne ""} {
+  lappend options -borders $borders
 }
+synthesize {*}$options
 
 # reports
 report_results > $out_dir/results.txt
