@@ -241,6 +241,12 @@ against +5.8 ps at ``cpl_data[5]``). Neither figure was tuned further, because
 a change of the hold repair's buffer places would mean another layout and two
 more whole sign-off runs.
 
+Commits 7224c18 and cfc7e54, after the release run, only share the layout
+scripts' cell-centre and clock-root procedures and rewrite the synthesis
+script's call. A layout built from empty with eight threads at those scripts
+gave the synthesized netlist and the placed, clock tree and final DEF and
+netlist of the release run byte for byte. No sign-off run was made on them.
+
 What failed or went unchecked
 -----------------------------
 
