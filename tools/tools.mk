@@ -39,6 +39,7 @@ synth-borders: $(SYNTH_NETLIST)
 # this script and border file, each at two thread counts. The default is the commit whose RTL is
 # release 1.0's function in the datapath modules of release 2.0.
 COMPARE_COMMIT ?= 6d0221e
+COMPARE_THIS ?= .
 COMPARE_DIR := $(BUILD)/datapath_compare
 COMPARE_THREADS := 4 8
 DATAPATH_CELLS = python3 scripts/datapath_cells.py --prefix 'u_lanes\.g_lane\[[0-9]+\]\..*u_matrix\.'
@@ -52,8 +53,8 @@ datapath-compare:
 	for threads in $(COMPARE_THREADS); do \
 	  (cd $(COMPARE_DIR)/source && $(SYNTH) $(CURDIR)/tools/synth.tcl $(abspath $(COMPARE_DIR))/other_$$threads $(LANES) $$threads \
 	    > $(abspath $(COMPARE_DIR))/other_$$threads.log 2>&1) || { tail -n 20 $(COMPARE_DIR)/other_$$threads.log; exit 1; }; \
-	  $(SYNTH) tools/synth.tcl $(COMPARE_DIR)/this_$$threads $(LANES) $$threads > $(COMPARE_DIR)/this_$$threads.log 2>&1 \
-	    || { tail -n 20 $(COMPARE_DIR)/this_$$threads.log; exit 1; }; \
+	  (cd $(COMPARE_THIS) && $(SYNTH) $(CURDIR)/tools/synth.tcl $(abspath $(COMPARE_DIR))/this_$$threads $(LANES) $$threads \
+	    > $(abspath $(COMPARE_DIR))/this_$$threads.log 2>&1) || { tail -n 20 $(COMPARE_DIR)/this_$$threads.log; exit 1; }; \
 	done
 	for netlist in this_8 other_4 other_8; do \
 	  $(DATAPATH_CELLS) $(COMPARE_DIR)/this_4/$(DESIGN).v $(COMPARE_DIR)/$$netlist/$(DESIGN).v || exit 1; \
@@ -175,3 +176,24 @@ equivalence-broken: $(EQUIV_NETLIST)
 	cd $(EQUIV_DIR)/broken && status=0 && { $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } \
 	  && [ $$status -eq 1 ] || { tail -n 5 run.log; echo "the check did not fail on the broken copy"; exit 1; }
 	grep -h 'Verdict' $(EQUIV_DIR)/broken/run.log
+
+# release 2.1: the patched copy, synthesized by the same script and border file in the copy's folder
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-synth datapath-compare-eco
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(BUILD)/eco/src/design.json tools/synth.tcl tools/lane_borders.txt
+	rm -rf $(@D)
+	mkdir -p $(@D) $(BUILD)/eco/src/tools
+	cp tools/lane_borders.txt $(BUILD)/eco/src/tools/
+	cd $(BUILD)/eco/src && $(SYNTH) $(CURDIR)/tools/synth.tcl $(abspath $(@D)) $(LANES) $(THREADS) \
+	  > $(abspath $(@D))/synth.log 2>&1 || { tail -n 30 $(abspath $(@D))/synth.log; exit 1; }
+	cat $(@D)/counts.txt
+
+# the lane datapath of the patched copy against release 2.0's, gate for gate, at both thread counts
+datapath-compare-eco: $(BUILD)/eco/src/design.json
+	mkdir -p $(BUILD)/eco/src/tools
+	cp tools/lane_borders.txt $(BUILD)/eco/src/tools/
+	$(MAKE) --no-print-directory datapath-compare COMPARE_COMMIT=HEAD COMPARE_THIS=$(BUILD)/eco/src
