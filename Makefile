@@ -32,6 +32,7 @@ help:
 include tools/tools.mk
 include tools/verify.mk
 include flow/flow.mk
+include flow/escape_off.mk
 -include protocol/model.mk
 
 # sign-off: every run gets its own folder, since a run empties it

@@ -24,6 +24,16 @@ proc draw {} {
   }
   select -type Inst -name "spare_*" -highlight 7
 
+  # spares that an ECO put to use and the nets that it changed, in a colour of their own over the rest
+  foreach {variable type} {PICTURE_USED Inst PICTURE_NETS Net} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} continue
+    set names [open $::env($variable)]
+    while {[gets $names name] >= 0} {
+      select -type $type -name $name -highlight 6
+    }
+    close $names
+  }
+
   set die [[ord::get_db_block] getDieArea]
   save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}] $::env(PICTURE_FILE)
 }

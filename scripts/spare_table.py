@@ -40,6 +40,38 @@ def read_components(def_path):
     return components
 
 
+def read_spare_pins(def_path):
+    """Nets on the input pins of each spare, from the NETS section."""
+    text = Path(def_path).read_text()
+    start = text.find('\nNETS ')
+    if start < 0:
+        return {}
+    section = text[start:text.index('\nEND NETS', start)]
+    pins = {}
+    for entry in section.split(';')[1:]:
+        head = entry.split('+', 1)[0]
+        found = re.match(r'\s*-\s+(\S+)', head)
+        if not found:
+            continue
+        net = found.group(1).replace('\\', '')
+        for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head):
+            inst = inst.replace('\\', '')
+            if inst.startswith('spare_'):
+                pins.setdefault(inst, {})[pin] = net
+    return pins
+
+
+def in_use(name, kind, pins):
+    """A spare is in use once an input leaves its cluster's tie net."""
+    connected = pins.get(name, {})
+    if kind in ('flop', 'host_flop'):
+        return not connected.get('D', '').startswith('spare_')
+    if kind in ('tie_high', 'tie_low'):
+        return False
+    inputs = [net for pin, net in connected.items() if pin != 'Y']
+    return any(not net.startswith('spare_') for net in inputs)
+
+
 def read_sizes(lef_paths):
     sizes = {}
     for path in lef_paths:
@@ -70,7 +102,9 @@ def main():
     options = parser.parse_args()
 
     components = read_components(options.def_file)
+    spare_pins = read_spare_pins(options.def_file)
     sizes = read_sizes(options.lef)
+    in_use_rows = []
     clusters = {}
     memories = {}
     for name, master, x, y, orient in components:
@@ -83,7 +117,11 @@ def main():
         found = SPARE.match(name)
         if found:
             unit, cluster, kind, _ = found.groups()
-            clusters.setdefault(unit, {}).setdefault(int(cluster), []).append((kind, x, y))
+            used = in_use(name, kind, spare_pins)
+            clusters.setdefault(unit, {}).setdefault(int(cluster), []).append((kind, x, y, used))
+            if used:
+                output = spare_pins.get(name, {}).get('Y') or spare_pins.get(name, {}).get('QN', '')
+                in_use_rows.append((name, master, x, y, output))
 
     failures = []
     if not clusters:
@@ -104,7 +142,8 @@ def main():
             farthest = max(farthest, distance)
         cells = [cell for cells in clusters[unit].values() for cell in cells]
         counts = {kind: sum(1 for cell in cells if cell[0] == kind) for kind, _ in KINDS}
-        cluster_rows.append((unit, counts, len(cells), len(clusters[unit]), farthest))
+        in_use_count = sum(1 for cell in cells if cell[3])
+        cluster_rows.append((unit, counts, len(cells), len(clusters[unit]), farthest, in_use_count))
 
     macros = []
     for name, master, x, y, orient in components:
@@ -150,14 +189,31 @@ def main():
         '   * - Site',
     ]
     lines += [f'     - {title}' for _, title in used]
-    lines += ['     - Total', '     - Clusters', '     - Farthest from its centre (um)']
-    for unit, counts, total, count, farthest in cluster_rows:
+    lines += ['     - Total', '     - In use', '     - Free', '     - Clusters', '     - Farthest from its centre (um)']
+    for unit, counts, total, count, farthest, in_use_count in cluster_rows:
         lines.append(f'   * - {unit.replace("_", " ")}')
         lines += [f'     - {counts[kind]}' for kind, _ in used]
-        lines += [f'     - {total}', f'     - {count}', f'     - {farthest:.1f}']
+        lines += [f'     - {total}', f'     - {in_use_count}', f'     - {total - in_use_count}', f'     - {count}',
+                  f'     - {farthest:.1f}']
     lines.append('   * - Total')
     lines += [f'     - {sum(row[1][kind] for row in cluster_rows)}' for kind, _ in used]
-    lines += [f'     - {sum(row[2] for row in cluster_rows)}', f'     - {sum(row[3] for row in cluster_rows)}', '     -', '']
+    total_in_use = sum(row[5] for row in cluster_rows)
+    lines += [f'     - {sum(row[2] for row in cluster_rows)}', f'     - {total_in_use}',
+              f'     - {sum(row[2] for row in cluster_rows) - total_in_use}', f'     - {sum(row[3] for row in cluster_rows)}',
+              '     -', '']
+    if in_use_rows:
+        lines += [
+            '.. list-table:: Spare cells in use',
+            '   :header-rows: 1',
+            '',
+            '   * - Spare',
+            '     - Cell',
+            '     - Place (um)',
+            '     - Output net',
+        ]
+        for name, master, x, y, output in sorted(in_use_rows):
+            lines += [f'   * - ``{name}``', f'     - {master}', f'     - {x:.1f}, {y:.1f}', f'     - ``{output}``']
+        lines.append('')
     lines += [
         '.. list-table:: Memory delay buffers',
         '   :header-rows: 1',
@@ -174,6 +230,7 @@ def main():
               f'     - {sum(row[3] for row in memory_rows)}', '     -', '']
     Path(options.output).write_text('\n'.join(lines))
     print(f'spare table: {sum(row[2] for row in cluster_rows)} cells in {sum(row[3] for row in cluster_rows)} clusters, '
+          f'{len(in_use_rows)} in use, '
           f'{sum(row[2] + row[3] for row in memory_rows)} at {sum(row[1] for row in memory_rows)} memories')
     return 0
 
