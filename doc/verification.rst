@@ -50,8 +50,11 @@ Traffic
 A command is set up with its namespace, sector count, check enables, initial
 reference tag, application tag and mask, and a fault for each sector: a flipped
 guard bit, an application tag that differs in a compared bit or only in a
-masked bit, a reference tag that differs, an escape value in the PI's tags, or
-tags one bit short of an escape value (see "Escape cases"). The data bytes are
+masked bit, a reference tag that differs, an escape value in the PI's tags,
+tags one bit short of an escape value (see "Escape cases"), or tags given
+outright. A packet can also carry set reserved bits (bits 127:116 of a command,
+bits 127:10 of a configuration). Bit 9 of a configuration packet is never set,
+because release 2.1 gives it a meaning. The data bytes are
 a hash of a seed and the byte's index in the transfer, so only the PIs are
 stored. They are built when the command is
 taken, in the format its namespace had then. The initial reference tag is 48
@@ -61,8 +64,11 @@ with the 16-bit guard.
 The transfer is split into data reads of whole sectors, of random
 dword-aligned lengths, or of PRP pages behind a page offset, none longer than
 4096 bytes. The PIs are split into metadata reads that follow one another in
-the metadata buffer, so a later read starts inside a window. The metadata reads
-stand first, last, in the middle or anywhere among the data reads.
+the metadata buffer, so a later read starts inside a window. No metadata read
+holds more than 4096 bytes, so a command of more than 256 sectors (more than
+512 with 8-byte PI) takes more metadata reads than its run asks for. The
+metadata reads stand first, last, in the middle or anywhere among the data
+reads.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +137,9 @@ reference tag error, so an error walk verdict of such a sector is 1000.
 
 The slot then awaits nothing. A status must name the oldest outstanding
 command, follow its last verdict, and equal the OR of its verdicts' flags, with
-bit 3 set when the command had a transfer error. An allocation must be taken
-no sooner than one core cycle per sector after its command, since the walk
-marks one slot a cycle at most.
+bit 3 set when the command had a transfer error. An allocation for a command
+of *N* sectors must be taken no sooner than *N* + 9 core cycles after the
+command (Braeburn-PI interface, Normal operation).
 
 Resets in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -216,6 +222,14 @@ Checks
    * - A command alone in the tracker leaves its status 12 cycles after its
        last verdict
      - ``sector_counts``
+   * - A command of 16 sectors taken while an error walk of 1014 slots runs,
+       its one read presented at once, has its allocation taken within
+       2 x 16 + 9 = 41 cycles, because the two walks take turns step by step
+       (Braeburn-PI interface, Transfer errors)
+     - ``sector_counts``
+   * - An allocation presented when ``tag_ready`` has just risen is not taken
+       when ``core_rst_n`` falls before the next edge
+     - ``core_reset``
 
 A mismatch prints a line with ``ERROR`` and the time, and the run ends with
 ``$error`` and ``BENCH FAIL``. A clean run ends with ``BENCH PASS``.
@@ -261,7 +275,10 @@ findings are those of the design review.
        one-sector command in each format whose PI stands at the last position
        of its window. Then a one-sector command on every command slot in
        turn, alone, whose allocations wait 24 cycles after its walk, so that
-       a status that left before its verdict would show
+       a status that left before its verdict would show. Then the commands
+       of more than 256 sectors under "Long commands", and last a two-sector
+       command on every command slot in turn, its one read (a data beat that
+       ends in error) presented as the command is taken
      - R2
    * - ``+test=dword_offset``
      - Transfers behind a PRP offset of 0x10, whose reads of 4080 and 4096
@@ -276,8 +293,8 @@ findings are those of the design review.
        guard, compared application bit, masked application bit, reference tag,
        all three) in the 512-byte formats, two of them in the 4096-byte
        formats, mask 0xFF0F. A mask of zero and reference tags that wrap at
-       2^32 and at 2^48. Then the escape and near-escape cases of types 1 to
-       3 under "Escape cases"
+       2^32 and at 2^48. Then the escape, near-escape, check enable and
+       walking zero cases of types 1 to 3 under "Escape cases"
      -
    * - ``+test=transfer_error``
      - On slots 100 to 103: the error beat first and then the rest, the error
@@ -309,9 +326,11 @@ findings are those of the design review.
        alternating with configuration packets. Then two passes over every
        command slot with one-sector commands of namespace 5, whose guard
        changes between each two commands, with every allocation held until
-       the last command is taken. The second pass swaps the guards. Last,
+       the last command is taken. The second pass swaps the guards. Then
        five commands of namespace 8 whose protection type changes between
-       them
+       them. Last, the reserved bit case: namespaces 13 to 15 written by
+       configuration packets with bits 127:10 set, each followed by a command
+       with bits 127:116 set
      -
    * - ``+test=core_reset``
      - Two commands (4096 bytes with the 64-bit guard on slots 200 to 203,
@@ -321,7 +340,12 @@ findings are those of the design review.
        commands on the same command and sector slots are presented during the
        sweep (namespace 2, type 3 before each reset, is back to 512 bytes
        with the 16-bit guard and type 1), and their allocations take the old
-       tags, last freed first, after their last beats
+       tags, last freed first, after their last beats. In the second pass a
+       configuration written during the sweep makes namespace 5 type 3 for a
+       command after it. Then, on an idle block, a 0.3 ns reset falling 0.1
+       ns after ``tag_ready`` rises for a presented allocation, and one
+       falling 0.1 ns after the edge that takes a configuration making
+       namespace 6 type 3, followed by a command of namespace 6
      - R4, R5
    * - ``+test=host_reset``
      - Four commands at line rate on tags 100 to 163, with every read
@@ -648,8 +672,26 @@ one sector follow whose tags equal the expected tags and whose guard alone is
 wrong, so their flags and status must be 0001. These carry the application
 tag 0x7FFF or 0xFFFE in the namespaces of types 1 and 2, both values with the
 reference tag all ones at type 3, and at type 3 also the application tag
-0xFFFF with each of the four reference tags above. The run states 112
-outcomes.
+0xFFFF with each of the four reference tags above.
+
+Two commands of type 3 (namespaces 10 and 11) start their expected reference
+tag one below all ones. Sector 0 carries the escape values with a wrong guard
+and must pass, although its expected tag is not all ones. Sector 1, whose
+expected tag is all ones, carries the application tag 0xFFFF, the reference
+tag 0 and a wrong guard, and must fail with 0111. In each of namespaces 0
+(type 1) and 11 (type 3) one command of three sectors is sent for every
+combination of the three check enables. Sector 0 carries both tags all ones,
+sector 1 the application tag 0xFFFF alone and sector 2 the application tag
+0x7FFF with the reference tag all ones, each with a wrong guard. An escaped
+sector must give 0000 and any other the flags of the enabled checks alone.
+
+Last come the walking zero cases, in which one tag has all bits set and the
+other all but one, so that no sector escapes and each must fail with 0111
+under its wrong guard. At type 3 with the 16-bit guard (namespace 10) the zero
+walks through bits 31:0 of the reference tag and then bits 15:0 of the
+application tag, at type 3 with the 64-bit guard (namespace 11) through bits
+47:32 of the reference tag and the application tag, and at type 1
+(namespace 0) through the application tag alone. The run states 281 outcomes.
 
 ``+test=transfer_error`` ends with a type 1 and a type 3 command of four
 escaped sectors with a wrong guard, whose last data read ends in error after
@@ -659,7 +701,14 @@ type is written in the cycle after the first one and between each two later
 ones (1, 3, 1 by a field of 0, 3 and 2), with every beat held until the last
 packet. In ``+test=core_reset`` namespace 2 is type 3 before each reset, and
 the first command after it must pass although every sector carries the
-application tag 0xFFFF and a wrong guard. ``+test=host_reset`` ends with
+application tag 0xFFFF and a wrong guard. After the second reset a
+configuration taken during the sweep makes namespace 5 type 3, and a command
+of namespace 5 must then fail the application tag 0xFFFF alone with 0011. A
+last reset on an idle block falls 0.1 ns after the edge that takes a
+configuration making namespace 6 type 3, so that the packet still waits in its
+register at the first edge of the reset. The reset discards it with the rest
+of the table, and the command of namespace 6 after the sweep must pass with
+the same tags. ``+test=host_reset`` ends with
 namespace 8 at type 3 and two commands that must keep it, one taken before a
 0.5 ns host reset and allocated after it, and one taken after the reset.
 
@@ -714,6 +763,220 @@ commit's RTL and testbench patches applied).
      - 6
      - 4
      - 2
+
+Escape rows
+~~~~~~~~~~~
+
+Each row of the table "Escape against the other rules" of the Braeburn-PI
+interface for release 2.0 has cases whose stated outcomes change when the
+row's outcome changes. The five rows of release 2.1 (escape off) have the
+cases of the testbench of release 2.1, under "Escape off (release 2.1)".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cases (run)
+     - Stated outcome
+   * - Some or all check enables of the command are 0
+     - Check enable cases, namespaces 0 and 11, all eight combinations; type 3
+       with the application tag check off (``tag_checks``)
+     - Escaped sectors 0000 under every combination. A sector that does not
+       escape fails exactly the enabled checks (0001 for the type 3 sector
+       with the application tag check off)
+   * - Application tag mask with bits at 0
+     - 0xFFFF under a zero mask (namespace 0), and an expected tag of 0xFFFF
+       that the PI misses in a masked bit under mask 0xFF0F (namespace 8)
+       (``tag_checks``)
+     - 0000 for 0xFFFF under the zero mask with wrong guard and reference
+       tag. 0001 for the tag that differs in a masked bit alone
+   * - Type 3, 64-bit guard, low 32 reference bits set and one upper bit
+       clear
+     - Fifth sector of the escape case of namespace 11 (0xFFFEFFFFFFFF),
+       walking zero over reference bits 47:32 of namespace 11
+       (``tag_checks``)
+     - 0110, and 0111 for each of the 16 bits
+   * - Type 3, only one of the two tags with all bits set
+     - Escape cases of namespaces 10 and 11 (application tag alone,
+       reference tag alone), near-escape cases, one-sector commands, walking
+       zero over reference bits 31:0 (namespace 10) and over the application
+       tag (namespaces 10 and 11) (``tag_checks``); sector 0 of the type 3
+       commands of ``configuration``, ``core_reset`` and ``host_reset``
+     - 0011 and 0100 in the escape cases, 0111 in the near-escape and
+       walking zero cases, 0001 in the one-sector commands
+   * - Type 1 or 2, reference tag all ones and application tag other than
+       0xFFFF
+     - Escape cases of namespaces 0, 2, 8 and 9 (reference tag alone),
+       sectors 0 and 1 of the near-escape cases, one-sector commands with
+       0x7FFF and 0xFFFE, walking zero over the application tag of
+       namespace 0, sector 2 of the check enable cases of namespace 0
+       (``tag_checks``)
+     - 0100, 0111, 0001, 0111, and the enabled checks' flags
+   * - Escaped sector whose computed guard differs from the PI's guard
+     - Sectors 0 and 1 of the escape cases, the all-ones commands of the
+       first part (``tag_checks``); the escape cases of ``configuration``,
+       ``core_reset``, ``transfer_error`` and ``host_reset``
+     - 0000
+   * - Escaped sector of a command with a transfer error
+     - Type 1 and type 3 commands of four escaped sectors with a wrong guard,
+       whose last data read ends in error after 20 idle host cycles
+       (``transfer_error``)
+     - Sectors 0 and 1 0000, sectors 2 and 3 1000, status 1000
+   * - Status of a command with escaped sectors
+     - All-ones commands of namespaces 0 and 2 (``tag_checks``), the first
+       command after each reset (``core_reset``), the type 1 and 2 escape
+       cases (``tag_checks``)
+     - Status 0000 where every sector passes or escapes. Status 0100 where
+       the only failing sector fails its reference tag
+   * - Configuration packet that changes a namespace's type between two
+       commands, or in the cycle after a command
+     - Five commands of namespace 8 with types 1, 3, 1 (field 0), 3 and 2,
+       the first change taken in the cycle after the first command, which the
+       run checks (``configuration``)
+     - 0011 and status 0011 for the application tag alone at type 3, 0000
+       at the other types
+   * - First command after a core reset
+     - Namespace 2 at type 3 before each reset, namespace 5 written to type 3
+       during the sweep, namespace 6 written to type 3 by a packet taken 0.1
+       ns before the reset falls (``core_reset``)
+     - 0000 and status 0000 for namespaces 2 and 6, 0011 and status 0011 for
+       namespace 5
+   * - Host reset
+     - Two commands of namespace 8 at type 3, taken on each side of a 0.5 ns
+       host reset (``host_reset``)
+     - 0011 and 0000, status 0011, for both
+   * - Expected reference tags that wrap
+     - Expected tags with all bits set in namespaces 10 and 11 (PI tags equal
+       to the expected ones, and the application tag 0xFFFF with a reference
+       tag of 0), and the escape values where the expected tag is one less
+       (``tag_checks``); sector 259 of the 272-sector command and sector 511
+       of the 1024-sector command (``sector_counts``)
+     - 0001 and 0111 where the expected tag is all ones, 0000 for the escape
+       values and for the sectors of the long commands, whose PI tags equal
+       the expected ones
+
+Each case was read in the bench to state its row's outcome through
+``expect_flags`` and ``expect_status``. Two of the cases were seen to fail on
+copies of the RTL with the escape changed by hand. With the escape gated by
+the command's reference tag check, ``tag_checks`` failed at the first check
+enable case (sector 0 of a type 1 command with the reference tag check off
+gave 0001 where 0000 was expected). With bit 47 of the reference tag left out
+of the type 3 test, it failed at the walking zero case of namespace 11 (bit
+47 clear gave 0000 where 0111 was expected). With the bench of release 2.0 the
+first change failed only the random run, on the model's check, and the
+second passed every run that carries escape values.
+
+Long commands
+~~~~~~~~~~~~~
+
+The interface allows up to 1,024 sectors a command. The tracker keeps a
+sector count of 11 bits and walk offsets of 10 bits, whose upper bits only
+commands of more than 256 sectors reach, and a tag count of 11 bits.
+``+test=sector_counts`` sends two such commands.
+
+A command of 272 sectors (512 bytes, 64-bit guard, namespace 2) runs alone,
+with every sector complete, so its status must leave 12 cycles after its last
+verdict. Its initial reference tag is 0xFFFFFFFFFEFC, so the expected tag is
+all ones in sector 259 and wraps to 0 in sector 260. Sector 256 has a wrong
+reference tag, 263 a wrong guard and 271 a wrong application tag, and the
+run states the flags of sectors 255, 256, 259, 260, 263 and 271 and the
+status 0111.
+
+A command of 1,024 sectors (512 bytes, 16-bit guard, namespace 0) takes every
+sector slot, from slot 1000 on. Its PIs come in 256 metadata reads of four PIs,
+its data for sectors 0, 23, 24, 255, 256, 511, 512, 767, 768 and 1023 alone
+(sectors 23 and 24 are slots 1023 and 0), and a one-beat data read of sector
+600 ends in error last. All 267 reads are allocated before the first beat, so
+267 tags are open at once, and the beats go in read order. The ten complete
+sectors get their own verdicts (0100 at sector 256, 0001 at 767, 0010 at
+1023, 0000 at the others, with the expected tag all ones at sector 511 and
+wrapping at 512), the error walk fails the other 1,014 with 1000, and the
+status is 1111. While that walk runs, a command of 16 sectors is taken and
+its one read presented at once. Its allocation must be taken within 41
+cycles (see Checks). It was taken after 40.
+
+The reference model and the generator needed one change for these commands:
+a metadata read is held to 4096 bytes (see Traffic). Slots, tags, counts and
+sector indices were already kept modulo 1024 or in full integers.
+
+On copies of the RTL that keep only 8 bits where the long commands need more,
+the run failed. With the submission walk's last step found from bits 7:0 of
+its offset, no transfer, verdict or status came for 20,000 cycles. With the
+high part of the sector count loaded from bits 7:4 of the count, the RTL's
+``sectors_underflow`` assertion fired at the first long command.
+
+Reserved bits
+~~~~~~~~~~~~~
+
+The reserved bits of the command packet (127:116) and of the configuration
+packet (127:10 in the bench, bit 9 being the escape off bit of release 2.1)
+must be ignored. No other packet or port has reserved bits. The last case of
+``+test=configuration`` writes namespaces 13 (512 bytes, 64-bit guard, type
+3), 14 (4096 bytes, 16-bit guard, type 2) and 15 (512 bytes, 16-bit guard,
+type 3) with configuration packets whose reserved bits are all ones in the
+first and random in the others, each followed by a command whose reserved
+bits are all ones in the first and random in the others. The commands have
+the application tag 0x1234 under the mask 0x0FFF. Sector 0 is clean (0000),
+sector 1 carries the application tag 0xFFFF alone with a wrong guard (0011 at
+type 3, 0000 at type 2). In 512-byte sectors, sector 2 carries both tags all
+ones with a wrong guard (0000), and sector 3 a wrong reference tag beside an
+application tag that differs in one of the masked bits 15:12, next to the
+command packet's reserved bits (0100). The statuses are 0111, 0000 and 0111.
+
+The case failed on two copies of the RTL that read reserved bits: one whose
+namespace table took the guard format as bit 6 XOR bit 11 of the
+configuration packet (a clean sector of a type 3 namespace gave 0111 where
+0000 was expected), and one that kept all 128 packet bits and ORed bits
+127:112 into the application tag mask (sector 3 of a type 3 command gave 0110
+where 0100 was expected).
+
+Escape off (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 2.1 is this testbench with ``eco/escape_off_tb.patch``
+applied, which ``make eco-src`` does in the copy. The reference model gains
+the escape off bit, set from bit 9 of each configuration packet that it sees
+accepted, cleared by a core reset and kept through a host reset. A packet
+that changes the bit's value marks every active command, whose sectors may
+then be judged either way, and every other command is judged exactly. The
+cases stand in ``tb/escape_off_cases.svh`` and run after the configuration
+run (``+test=configuration +escape_off``), since sign-off allows at most 12
+bench runs. With the bit at 0 everywhere, the logs of the twelve runs of
+release 2.0 are the same with and without the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stated outcome
+   * - Escape values with escape off at 1, set by a configuration packet of
+       namespace 15, in every type and guard format and under all eight
+       combinations of the check enables (interface rows "escape off at 1"
+       and "any namespace")
+     - The flags of the enabled checks, 0000 with every check off. 286
+       outcomes
+   * - Escape off cleared by a packet of namespace 3
+     - Escaping as in release 2.0. 106 outcomes
+   * - A packet with bit 9 set taken on the core edge just before
+       ``core_rst_n`` falls, in a 0.3 ns and a 40 ns reset (row "core
+       reset")
+     - The first commands after the reset are escaped. 20 outcomes
+   * - Escape off set, then a 0.5 ns and a 30 ns host reset (row "host
+       reset")
+     - Escape off is kept: 0011 and 0111. 18 outcomes
+   * - A command active across a change of the bit, 1 to 0 and 0 to 1, with
+       commands before and after it (row "changed while a command is
+       active")
+     - Either outcome for the active command's sectors and status, the others
+       exactly. 30 outcomes
+
+The run stated 460 outcomes of its own on the patched RTL and passed. On
+release 2.0's RTL it failed with 342 mismatches (the first ``verdict slot 568
+command 11 (sector 0, type 1) flags 0000, the case expects 0010``), and the
+other eleven runs passed. It also failed on copies of the patched RTL whose
+bit lost its reset, was written by every packet at the head, stuck once set,
+or was cleared by a host reset. Error walk verdicts with escape off set have
+no stated case and rest on the model.
 
 Running the bench
 -----------------
@@ -807,7 +1070,11 @@ check gave 40.2 s with the random run at 60 commands a seed, the workload at
 24 mixed commands and a ``collide`` case of six trials behind a 64-beat
 backlog, which is why those were shortened. The
 random run kept both seeds and the workload its burst, so no check was
-dropped.
+dropped. With the escape rows, long command and reserved bit cases and the
+tests of the draws with seeds 3 and 4, the bench check alone gave 30.1 s
+(``--only bench -j 4``). ``sector_counts`` now simulates 31 us instead of 21
+us and ``tag_checks`` 8 us instead of 6, and the figures of the runs are
+unchanged.
 
 The one branch that no run reaches is the ``else`` at line 408 of
 ``pi_tag_map``, which holds a beat in the beat register. Every directed beat
@@ -939,7 +1206,8 @@ The mutants drawn by sign-off fall anywhere in the RTL, and none of those
 drawn on the RTL with the escape fell in the escape logic, neither on the ECO's
 copy of release 1.1 nor on the RTL of release 2.0 (function checks of commit
 99c843f, 56 mutants, 47 caught, 6 equivalent, the 3 survivors of the kinds
-answered above). For release 1.1 a mutation test of its own therefore planted a fixed list of 14 mutants there,
+answered above), and of the later draws with seeds 3 and 4 only one did
+(see `Draws with seeds 3 and 4`_). For release 1.1 a mutation test of its own therefore planted a fixed list of 14 mutants there,
 each a change of one line of the RTL that the interface forbids. Every
 mutant was built in a copy of the RTL with the bench's own Verilator options
 and run through the five runs that hold escape cases (``tag_checks``,
@@ -1004,6 +1272,166 @@ caught (13 min 42 s), as the table gives.
    * - ``context_bit_104``
      - Unpacker takes the type 3 bit from context bit 104
      - ``tag_checks``
+
+Draws with seeds 3 and 4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two further draws of sign-off were run on the frozen RTL of release 2.0, first
+with the bench of that release and again with the cases of this revision
+(Escape rows, Long commands, Reserved bits, and the cases below), four
+threads each and both side by side:
+
+.. code-block:: sh
+
+   signoff run signoff/braeburn_pi.toml --only mutants --seed 3 -j 4 --out OUT
+   signoff run signoff/braeburn_pi.toml --only mutants --seed 4 -j 4 --out OUT
+
+The RTL is the same in all four runs, so each seed drew the same mutants
+twice. The escape logic (the escape lines of ``pi_acc_check``, the ``escapes``
+registers of ``pi_acc_unpack``, the clearing in ``write_record`` of
+``pi_accumulator`` and the type 3 bit of ``pi_trk_command_port``) received one
+mutant of seed 3 and none of seed 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Drawn
+     - Caught
+     - Proved equivalent by sign-off
+     - Survivors
+     - All modules
+     - Control logic
+     - Time
+   * - Seed 3, bench of release 2.0
+     - 53
+     - 46
+     - 3
+     - 4
+     - 28 of 30
+     - 18 of 20
+     - 688 s
+   * - Seed 3, this revision
+     - 53
+     - 48
+     - 3
+     - 2
+     - 29 of 30
+     - 19 of 20
+     - 655 s
+   * - Seed 4, bench of release 2.0
+     - 52
+     - 43
+     - 2
+     - 7
+     - 29 of 30
+     - 14 of 20
+     - 794 s
+   * - Seed 4, this revision
+     - 52
+     - 45
+     - 2
+     - 5
+     - 29 of 30
+     - 16 of 20
+     - 734 s
+
+Seed 4 with the bench of release 2.0 met the control bar of 70 % exactly.
+Each survivor and its answer follow. A test counts only where the run failed
+with the change applied by hand to a copy of the RTL and passes on the true
+RTL, and each of those copies was built with the bench of this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - Seed 3, ``pi_trk_command_port`` line 101, the core reset term of the
+       type 3 table's write enable stuck at its inactive value, so that a
+       configuration at the head writes its type 3 bit during a core reset
+       (escape logic)
+     - Equivalent, proved below. ``core_reset`` now holds a configuration
+       at the head as the reset falls, which the copy passes
+   * - Seed 3, ``pi_ready_reg`` of ``tag_ready`` never reset
+     - ``core_reset``: a reset on an idle block falls 0.1 ns after
+       ``tag_ready`` rises. The copy failed ("cmd_ready or tag_ready not
+       cleared at once by core_rst_n"). Before, every reset fell while
+       ``tag_ready`` was low
+   * - Seed 3, ``pi_trk_slot`` line 104, the mark of command slot 196 held
+       at 1 outside the submission cycle
+     - ``sector_counts``: a two-sector command on every command slot, its
+       allocation presented as it is taken, and the model's bound of *N* + 9
+       cycles. The copy failed ("allocation of tag 490 taken 4 cycles after
+       command 196 of 2 sectors, sooner than N + 9")
+   * - Seed 3, ``pi_acc_scheduler`` line 121, the bank 3 term of the early
+       merge stuck at 0
+     - Not caught. A fresh lane update for a bank 3 slot that its bank is
+       writing waits a cycle instead of merging, so its verdict leaves a
+       cycle later, within the bound. No case compares bank 3 with the
+       other banks for a data update behind a PI of the same slot
+   * - Seed 4, ``pi_trk_walk`` line 206, ``take_error`` stuck at 0 in
+       ``prefer_error``, so that an error walk keeps every step once it has
+       one
+     - ``sector_counts``: a 16-sector command taken during the error walk
+       of the 1,024-sector command. The copy failed ("allocation of a
+       16-sector command taken 975 cycles after it during an error walk,
+       limit 41")
+   * - Seed 4, ``pi_crc_lanes`` line 160, ``stage_valid[7]`` inverted in the
+       early announcement
+     - ``sector_counts``, the same 16-sector command. ``stage_high`` of a
+       position is never set without ``stage_valid``, so this change
+       announces nothing, as the second draw's ``stage_high[7]`` stuck at 0
+       does. The copy, with the RTL assertion ``announced`` removed as
+       sign-off simulates mutants without assertions, failed ("allocation of
+       a 16-sector command taken 56 cycles after it during an error walk,
+       limit 41"). With the assertion in, it fails at once
+   * - Seed 4, ``pi_crc_step_matrix`` line 45, bit 1 of the 16-bit product
+       of stage 6 inverted
+     - Equivalent, proved below
+   * - Seed 4, ``pi_trk_ring`` line 61, the status reader's turn lost to the
+       walk reader
+     - Not caught. A status read-ahead waits while the walk reads the ring,
+       which delays a status by a cycle or two when both readers want the
+       port. No case times a status against a walk read
+   * - Seed 4, ``pi_ingress_core`` line 112, ``~read_valid`` stuck at 0 in
+       ``fetch_load``
+     - Not caught. An entry that arrives while the head is held and the read
+       stage is empty is fetched only when the head moves, a cycle later. The
+       verdict bound counts from the FIFO read, and the line rate checks held
+   * - Seed 4, ``pi_tag_map`` line 472, ``head_six`` inverted
+     - Not caught. Two lane beats then admit a metadata beat of seven or
+       eight PIs with at most four PIs left in the unpacker, and refuse one
+       of five or six. No trace of the latency run reaches 17 cycles with
+       that admission, and the RTL assertion stayed silent
+   * - Seed 4, ``pi_trk_walk`` line 139, the clear of ``error_outstanding``
+       inverted
+     - Not caught. The register toggles while no walk is outstanding, so an
+       error walk can start a cycle later. The interface states no time for
+       the error walk
+
+Proof for the type 3 write during a core reset. ``core_reset`` comes from
+``pi_reset_sync``, which clears both stages at the fall of ``core_rst_n`` and
+sets the second stage only on the second edge after the rise, so every reset
+lasts at least two edges, and on its first edge the first stage is 0. On the
+first edge ``used`` is cleared. ``cmd_ready`` is cleared at the fall and its
+next value is 0 while ``core_reset`` is 1, so no packet is taken during the
+reset and ``head_valid`` is 0 on every later edge of it. The mutant's write
+can therefore happen only on the first edge, and the reset clause writes 0 to
+all 16 entries again on the second. No context write reads the table in
+between, because a context write also needs ``head_valid``. After the reset
+the table equals that of the true RTL.
+
+Proof for the 16-bit product of stage 6. The inverted bit is a constant 1
+added to row 1 of ``out_product_16``. With one lane, ``pi_crc_lanes`` loads
+the high granule of a beat in the cycle after its low granule, both carrying
+the beat's jump bits and guard format, so both pass stage 6 with the same
+``in_shift`` and ``in_guard_64``. Stage 6 is the last stage: it registers the
+low granule's result and adds the high granule's result to it, and
+``out_valid`` is set only for that sum. Where the constant enters, it enters
+both results and cancels in the sum, and elsewhere it does not enter. The
+lane's output is therefore unchanged. The same holds for a constant added to
+the product of any stage with a step of 1 or more, because the later stages
+shift both granules alike and are linear.
 
 Scan shift
 ----------
@@ -1204,19 +1632,22 @@ Not covered
   ports. Only the bounds above are checked.
 - Merges and waits of the bank scheduler happen in the random and workload
   runs but are seen only through the verdicts.
-- Commands of more than 256 sectors and nonzero reserved packet bits.
-  ``LANES`` = 2 is refused at elaboration. Types 1 and 2 cannot be told
+- ``LANES`` = 2 is refused at elaboration. Types 1 and 2 cannot be told
   apart at the ports, because the type changes only the escape.
+- The long commands use command slots that the run picks, so the upper bits
+  of the sector and tag counts are reached on a few of the 256 command slots
+  only. Bit 9 of the configuration packet is never set.
 - The random run's draws of transfer errors are those of the testbench
   without protection types, but the escape draws shift its random sequence.
   Seeds 1 and 2 give 425 verdicts, 4 of them with the transfer error flag,
   where the testbench of release 1.0 gave 583 and 28. Type 3 with the 64-bit
   guard had 20 checked sectors in that run.
 - The fixed mutants of the escape logic (see "Mutants of the escape logic")
-  are no longer run, and sign-off's own draw of mutants leaves that logic
-  out: neither the draw of the sign-off run nor a second draw for review
+  are no longer run, and sign-off's own draw of mutants seldom reaches that
+  logic: neither the draw of the sign-off run nor a second draw for review
   (``signoff run --only mutants --seed 2`` on commit 99c843f's RTL, 53
-  mutants, 43 caught, 3 equivalent) put a mutant there.
+  mutants, 43 caught, 3 equivalent) put a mutant there, and of the draws
+  with seeds 3 and 4 only seed 3 put one there, which is equivalent.
 - That second draw left seven survivors, which have no test yet:
 
   - ``pi_trk_status`` line 45, the completion of slot 179 stuck at 0 in the
@@ -1231,6 +1662,12 @@ Not covered
     announcement of an update;
   - ``pi_acc_unpack`` line 250, the room test of the waiting beat stuck at 0
     in ``released_ready``.
+- The draws with seeds 3 and 4 leave five survivors without a test, all of
+  them changes of timing that no run shows beyond a stated bound: the bank 3
+  early merge of ``pi_acc_scheduler``, the status reader's turn in
+  ``pi_trk_ring``, the fetch of ``pi_ingress_core``, ``head_six`` of
+  ``pi_tag_map`` and ``error_outstanding`` of ``pi_trk_walk`` (see "Draws
+  with seeds 3 and 4").
 - Traffic that the interface forbids (beats for a slot that awaits nothing,
   metadata reads that do not end on a PI boundary, a command for a slot whose
   status has not left) is never sent.

@@ -1050,6 +1050,111 @@ module braeburn_pi_tb;
       traffic.plan_reads(single, SPLIT_SECTORS, 1, slot % 4 < 2 ? PI_FIRST : PI_LAST);
       run_alone(single, first_read);
     end
+    long_commands();
+    marks_every_slot();
+  endtask
+
+  // Commands of more than 256 sectors. The first, of 272 sectors with the
+  // 64-bit guard, runs alone and completes every sector, so its status must
+  // leave 12 cycles after its last verdict. Its expected reference tag is
+  // all ones in sector 259 and wraps at 2^48 in sector 260. The second takes
+  // all 1024 sector slots from slot 1000 on. It carries every PI, in 256
+  // reads of four, but the data of ten sectors only, and its 267 reads are
+  // allocated before the first beat. A one-beat data read of sector 600
+  // ends in error last, so the error walk fails the other 1014 sectors.
+  task automatic long_commands();
+    int complete[10] = '{0, 23, 24, 255, 256, 511, 512, 767, 768, 1023};
+    int c;
+    int r;
+    int first_read;
+
+    // 272 sectors, all complete
+    first_read = traffic.read_count;
+    c = traffic.add_command(2, 272);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].reference_tag = 48'hffff_ffff_fefc;
+    traffic.set_fault(c, 256, FAULT_REFERENCE);
+    traffic.set_fault(c, 263, FAULT_GUARD);
+    traffic.set_fault(c, 271, FAULT_APPLICATION);
+    traffic.expect_flags(c, 255, 4'b0000);
+    traffic.expect_flags(c, 256, 4'b0100);
+    traffic.expect_flags(c, 259, 4'b0000);
+    traffic.expect_flags(c, 260, 4'b0000);
+    traffic.expect_flags(c, 263, 4'b0001);
+    traffic.expect_flags(c, 271, 4'b0010);
+    traffic.expect_status(c, 4'b0111);
+    traffic.plan_reads(c, SPLIT_SECTORS, 2, PI_ANYWHERE);
+    run_alone(c, first_read);
+
+    // 1024 sectors, most of them ended by the error walk
+    traffic.beat_policy = BEATS_IN_ORDER;
+    first_read = traffic.read_count;
+    c = traffic.add_command(0, 1024);
+    place_command(c, -1, 1000);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].reference_tag = 48'h5a5a_ffff_fe00;
+    for (int k = 0; k < 256; k++)
+      void'(traffic.add_metadata(c, 4 * k, 4 * k + 3, 4 * (k % 2)));
+    foreach (complete[i])
+      void'(traffic.add_data(c, 512 * complete[i], 512 * complete[i] + 511));
+    r = traffic.add_data(c, 512 * 600, 512 * 600 + 63);
+    traffic.fail_read(r, 0);
+    traffic.finish_command(c);
+    traffic.set_fault(c, 256, FAULT_REFERENCE);
+    traffic.set_fault(c, 767, FAULT_GUARD);
+    traffic.set_fault(c, 1023, FAULT_APPLICATION);
+    for (int n = 0; n < 1024; n++) begin
+      logic [3:0] flags;
+      flags = 4'b1000;
+      foreach (complete[i])
+        if (complete[i] == n)
+          flags = n == 256 ? 4'b0100 : n == 767 ? 4'b0001 : n == 1023 ? 4'b0010 : 4'b0000;
+      traffic.expect_flags(c, n, flags);
+    end
+    traffic.expect_status(c, 4'b1111);
+    for (int read = first_read; read < traffic.read_count; read++)
+      traffic.reads[read].wait_group = GROUP_HOLD;
+    traffic.hold_group(GROUP_HOLD);
+    wait_allocated(first_read, traffic.read_count - 1);
+    traffic.release_group(GROUP_HOLD);
+
+    // A command of 16 sectors taken while that error walk runs, with its one
+    // read presented at once. The two walks take turns, so its walk marks
+    // its slots within 32 cycles and its allocation is taken by cycle 41.
+    while (!traffic.reads[r].done)
+      @(posedge core_clk);
+    wait_core(100);
+    c = traffic.add_command(0, 16);
+    r = traffic.add_data(c, 0, 63);
+    traffic.fail_read(r, 0);
+    traffic.finish_command(c);
+    while (!traffic.reads[r].allocated)
+      @(posedge core_clk);
+    if (traffic.reads[r].allocate_cycle - traffic.commands[c].accept_cycle > 2 * 16 + 9)
+      fail($sformatf("allocation of a 16-sector command taken %0d cycles after it during an error walk, limit %0d",
+                     traffic.reads[r].allocate_cycle - traffic.commands[c].accept_cycle, 2 * 16 + 9));
+    $display("16-sector command during an error walk: allocation taken %0d cycles after the command",
+             traffic.reads[r].allocate_cycle - traffic.commands[c].accept_cycle);
+    wait_idle(20000.0);
+  endtask
+
+  // Every command slot in turn with a command of two sectors whose one read,
+  // a data beat that ends in error, is presented as the command is taken.
+  // The model holds each allocation to N + 9 cycles after its command, so
+  // an allocation that does not wait for the walk of its own slot shows.
+  task automatic marks_every_slot();
+    for (int slot = 0; slot < COMMAND_SLOTS; slot++) begin
+      int c;
+      int r;
+      c = traffic.add_command(0, 2);
+      place_command(c, slot, -1);
+      r = traffic.add_data(c, 0, 63);
+      traffic.fail_read(r, 0);
+      traffic.finish_command(c);
+      while (!traffic.reads[r].allocated)
+        @(posedge core_clk);
+    end
+    wait_idle(20000.0);
   endtask
 
   // prp offset 0x10, granules split between reads, metadata from inside a window (R2)
@@ -1147,6 +1252,56 @@ module braeburn_pi_tb;
     traffic.expect_flags(c, 2, type_3 ? 4'b0111 : 4'b0000);
     traffic.set_fault(c, 3, FAULT_APPLICATION_ONES | FAULT_REFERENCE_BOTTOM_ZERO | FAULT_GUARD);
     traffic.expect_flags(c, 3, type_3 ? 4'b0111 : 4'b0000);
+    traffic.expect_status(c, 4'b0111);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_ANYWHERE);
+  endfunction
+
+  // Escape values against every combination of check enables, with a wrong
+  // guard in every sector: both tags all ones in sector 0, the application
+  // tag 0xFFFF alone in sector 1, and 0x7FFF with the reference tag all ones
+  // in sector 2. A sector that does not escape fails the checks that are on.
+  function void add_enable_escape_cases(int space, int protection);
+    for (int enables = 0; enables < 8; enables++) begin
+      int c;
+      logic [3:0] checked;
+      checked = {1'b0, enables[0], enables[1], enables[2]};
+      c = traffic.add_command(space, 3);
+      traffic.commands[c].reference_check = enables[0];
+      traffic.commands[c].application_check = enables[1];
+      traffic.commands[c].guard_check = enables[2];
+      traffic.commands[c].application_tag = 16'h1234;
+      traffic.commands[c].reference_tag = 48'h5a5a_0000_1000;
+      traffic.set_fault(c, 0, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+      traffic.expect_flags(c, 0, 4'b0000);
+      traffic.set_fault(c, 1, FAULT_APPLICATION_ONES | FAULT_GUARD);
+      traffic.expect_flags(c, 1, protection == 3 ? checked & 4'b0011 : 4'b0000);
+      traffic.set_fault(c, 2, FAULT_APPLICATION_TOP_ZERO | FAULT_REFERENCE_ONES | FAULT_GUARD);
+      traffic.expect_flags(c, 2, checked);
+      traffic.expect_status(c, checked);
+      traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_ANYWHERE);
+    end
+  endfunction
+
+  // A zero walking through one tag while the other has all bits set, so
+  // that no sector escapes: the reference tag over bits reference_low to
+  // reference_high with the application tag 0xFFFF, then the application
+  // tag over its 16 bits with the reference tag all ones. Every sector also
+  // has a wrong guard, so its flags must be 0111.
+  function void add_walking_zero_cases(int space, int reference_low, int reference_high);
+    int c;
+    int reference_bits;
+    reference_bits = reference_high - reference_low + 1;
+    c = traffic.add_command(space, reference_bits + 16);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.commands[c].reference_tag = 48'h5a5a_0000_1000;
+    for (int k = 0; k < reference_bits + 16; k++) begin
+      traffic.set_fault(c, k, FAULT_GUARD);
+      if (k < reference_bits)
+        traffic.set_tags(c, k, 16'hffff, ~(48'h1 << (reference_low + k)));
+      else
+        traffic.set_tags(c, k, ~(16'h1 << (k - reference_bits)), '1);
+      traffic.expect_flags(c, k, 4'b0111);
+    end
     traffic.expect_status(c, 4'b0111);
     traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_ANYWHERE);
   endfunction
@@ -1304,6 +1459,30 @@ module braeburn_pi_tb;
     traffic.expect_flags(c, 0, 4'b0000);
     traffic.expect_flags(c, 1, 4'b0001);
     traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+
+    // Type 3 sectors whose expected reference tag has all bits set: the
+    // escape values in sector 0, whose expected tag is one less, and the
+    // application tag 0xFFFF with a reference tag of 0 in sector 1.
+    for (int space = 10; space < 12; space++) begin
+      c = traffic.add_command(space, 2);
+      traffic.commands[c].application_tag = 16'h1234;
+      traffic.commands[c].reference_tag = space == 10 ? 48'h1234_ffff_fffe : 48'hffff_ffff_fffe;
+      traffic.set_fault(c, 0, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+      traffic.set_fault(c, 1, FAULT_GUARD);
+      traffic.set_tags(c, 1, 16'hffff, '0);
+      traffic.expect_flags(c, 0, 4'b0000);
+      traffic.expect_flags(c, 1, 4'b0111);
+      traffic.expect_status(c, 4'b0111);
+      traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_FIRST);
+    end
+
+    // Check enables, and a zero in every bit of each tag. The type 1
+    // namespace walks the application tag alone.
+    add_enable_escape_cases(0, 1);
+    add_enable_escape_cases(11, 3);
+    add_walking_zero_cases(10, 0, 31);
+    add_walking_zero_cases(11, 32, 47);
+    add_walking_zero_cases(0, 32, 31);
     wait_idle(40000.0);
 
     kinds = 0;
@@ -1599,6 +1778,42 @@ module braeburn_pi_tb;
       if (submission_cycles[first_packet + 1] != submission_cycles[first_packet] + 1)
         fail("the configuration of namespace 8 was not taken in the cycle after its first command");
     end
+    reserved_bits();
+  endtask
+
+  // Reserved bits set, all ones in the first command and configuration
+  // packet and random in the others, while namespaces 13 to 15 take their
+  // formats and types 3, 2 and 3. Each command carries a clean sector and
+  // the application tag 0xFFFF alone with a wrong guard, and in 512-byte
+  // sectors also both tags all ones with a wrong guard and a reference tag
+  // fault beside an application tag that differs in one of the masked bits
+  // 15:12, next to the command packet's reserved bits.
+  task automatic reserved_bits();
+    bit size_4k[3] = '{1'b0, 1'b1, 1'b0};
+    bit guard_64[3] = '{1'b1, 1'b0, 1'b0};
+    int types[3] = '{3, 2, 3};
+    wait_idle(40000.0);
+    for (int i = 0; i < 3; i++) begin
+      logic [127:10] reserved;
+      int c;
+      reserved = i == 0 ? '1 : 118'({traffic.random.next(), traffic.random.next()});
+      traffic.add_configuration(13 + i, size_4k[i], guard_64[i], types[i], reserved);
+      c = traffic.add_command(13 + i, size_4k[i] ? 2 : 4);
+      traffic.commands[c].reserved = i == 0 ? '1 : 12'(traffic.random.range(1, 4095));
+      traffic.commands[c].application_tag = 16'h1234;
+      traffic.commands[c].application_mask = 16'h0fff;
+      traffic.expect_flags(c, 0, 4'b0000);
+      traffic.set_fault(c, 1, FAULT_APPLICATION_ONES | FAULT_GUARD);
+      traffic.expect_flags(c, 1, types[i] == 3 ? 4'b0011 : 4'b0000);
+      if (!size_4k[i]) begin
+        traffic.set_fault(c, 2, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+        traffic.expect_flags(c, 2, 4'b0000);
+        traffic.set_fault(c, 3, FAULT_APPLICATION_MASKED | FAULT_REFERENCE);
+        traffic.expect_flags(c, 3, 4'b0100);
+      end
+      traffic.expect_status(c, size_4k[i] ? 4'b0000 : 4'b0111);
+      traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_ANYWHERE);
+    end
   endtask
 
   // core reset alone in mid-traffic, short and long (R4, R5)
@@ -1626,6 +1841,10 @@ module braeburn_pi_tb;
       pulse_core_reset(widths[pass]);
       wait_core(6);
 
+      // in the second pass a configuration during the sweep makes namespace 5 type 3
+      if (pass == 1)
+        traffic.add_configuration(5, 1'b0, 1'b1, 3);
+
       // Namespace 2 is back to 512-byte sectors with the 16-bit guard and
       // type 1, so the application tag escapes its sectors' wrong guards.
       c = traffic.add_command(2, 4);
@@ -1640,6 +1859,17 @@ module braeburn_pi_tb;
       c = traffic.add_command(4, 16);
       place_command(c, 11, 300);
       traffic.plan_reads(c, SPLIT_RANDOM, 2, PI_ANYWHERE);
+      if (pass == 1) begin
+        c = traffic.add_command(5, 2);
+        place_command(c, 12, 320);
+        traffic.commands[c].application_tag = 16'h1234;
+        traffic.set_fault(c, 0, FAULT_APPLICATION_ONES | FAULT_GUARD);
+        traffic.set_fault(c, 1, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+        traffic.expect_flags(c, 0, 4'b0011);
+        traffic.expect_flags(c, 1, 4'b0000);
+        traffic.expect_status(c, 4'b0011);
+        traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+      end
       while (sweep_watch)
         @(posedge core_clk);
       if (first_command_access != 1)
@@ -1655,6 +1885,48 @@ module braeburn_pi_tb;
       c = random_command(0);
       traffic.plan_reads(c, SPLIT_RANDOM, 2, PI_ANYWHERE);
     end
+    resets_on_idle_block();
+  endtask
+
+  // Two core resets on an idle block. The first falls 0.1 ns after tag_ready
+  // rises for a presented allocation, which must then not be taken. The
+  // second falls 0.1 ns after the edge that takes a configuration making
+  // namespace 6 type 3, so the packet still waits in its register at the
+  // next edge. The reset returns the table to type 1, and the command after
+  // it escapes on the application tag alone.
+  task automatic resets_on_idle_block();
+    int c;
+    int taken;
+    wait_idle(20000.0);
+    c = traffic.add_command(0, 1);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+    while (traffic.commands[c].state != COMMAND_ACCEPTED)
+      @(posedge core_clk);
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (tag_ready !== 1'b1);
+    pulse_core_reset(0.3);
+    wait_core(6);
+    wait_idle(20000.0);
+
+    taken = submission_cycles.size();
+    traffic.add_configuration(6, 1'b0, 1'b0, 3);
+    while (submission_cycles.size() == taken) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    pulse_core_reset(0.3);
+    wait_core(6);
+    c = traffic.add_command(6, 2);
+    traffic.commands[c].application_tag = 16'h1234;
+    traffic.set_fault(c, 0, FAULT_APPLICATION_ONES | FAULT_GUARD);
+    traffic.set_fault(c, 1, FAULT_ESCAPE_VALUES | FAULT_GUARD);
+    traffic.expect_flags(c, 0, 4'b0000);
+    traffic.expect_flags(c, 1, 4'b0000);
+    traffic.expect_status(c, 4'b0000);
+    traffic.plan_reads(c, SPLIT_SECTORS, 1, PI_LAST);
+    wait_idle(20000.0);
   endtask
 
   // host reset alone in mid-traffic, short and long, and short with so many tags

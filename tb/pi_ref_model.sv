@@ -352,8 +352,8 @@ package pi_ref_model;
         fail($sformatf("allocation of tag %0d taken for command %0d, which is not active", tag, command));
         return;
       end
-      if (cycle - commands[command].accept_cycle < commands[command].count)
-        fail($sformatf("allocation of tag %0d taken %0d cycles after command %0d, before its walk can mark %0d slots",
+      if (cycle - commands[command].accept_cycle < commands[command].count + 9)
+        fail($sformatf("allocation of tag %0d taken %0d cycles after command %0d of %0d sectors, sooner than N + 9",
                        tag, cycle - commands[command].accept_cycle, command, commands[command].count));
       if (commands[command].final_seen)
         fail($sformatf("bench: allocation of tag %0d after the final allocation of command %0d", tag, command));

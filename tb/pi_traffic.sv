@@ -21,6 +21,7 @@ package pi_traffic;
   localparam int FAULT_APPLICATION_BOTTOM_ZERO = 512;
   localparam int FAULT_REFERENCE_TOP_ZERO = 1024;
   localparam int FAULT_REFERENCE_BOTTOM_ZERO = 2048;
+  localparam int FAULT_TAGS_GIVEN = 4096;
 
   // no outcome stated for a sector or command
   localparam int NO_OUTCOME = -1;
@@ -136,6 +137,7 @@ package pi_traffic;
     longint accept_cycle;
     longint first_allocation_cycle;
     int status_outcome;
+    logic [11:0] reserved;
   } plan_command_t;
 
   typedef struct {
@@ -201,6 +203,8 @@ package pi_traffic;
     int sector_fault[MAX_SECTORS];
     int sector_outcome[MAX_SECTORS];
     logic [127:0] sector_pi[MAX_SECTORS];
+    logic [15:0] given_application[MAX_SECTORS];
+    logic [47:0] given_reference[MAX_SECTORS];
     int sector_count;
     int group_pending[GROUPS];
     int plan_of_slot[COMMAND_SLOTS];
@@ -310,7 +314,10 @@ package pi_traffic;
     endfunction
 
     // submissions
-    function void add_configuration(int namespace_id, bit size_4k, bit guard_64, int protection = 0);
+    // Bit 9 is left at 0 whatever the reserved value, because release 2.1
+    // gives it a meaning.
+    function void add_configuration(int namespace_id, bit size_4k, bit guard_64, int protection = 0,
+                                    logic [127:10] reserved = '0);
       submission_t item;
       item.configuration = 1'b1;
       item.packet = '0;
@@ -319,6 +326,7 @@ package pi_traffic;
       item.packet[5] = size_4k;
       item.packet[6] = guard_64;
       item.packet[8:7] = 2'(protection);
+      item.packet[127:10] = reserved;
       item.command = -1;
       submissions.push_back(item);
       planned_size_4k[namespace_id] = size_4k;
@@ -350,6 +358,7 @@ package pi_traffic;
       commands[c].accept_cycle = -1;
       commands[c].first_allocation_cycle = -1;
       commands[c].status_outcome = NO_OUTCOME;
+      commands[c].reserved = '0;
       for (int n = 0; n < count; n++) begin
         sector_fault[sector_count + n] = 0;
         sector_outcome[sector_count + n] = NO_OUTCOME;
@@ -364,6 +373,13 @@ package pi_traffic;
 
     function void set_fault(int c, int sector, int fault);
       sector_fault[commands[c].first_sector + sector] = fault;
+    endfunction
+
+    // tags of the sector's PI given outright, on top of its other faults
+    function void set_tags(int c, int sector, logic [15:0] application, logic [47:0] reference);
+      sector_fault[commands[c].first_sector + sector] |= FAULT_TAGS_GIVEN;
+      given_application[commands[c].first_sector + sector] = application;
+      given_reference[commands[c].first_sector + sector] = reference;
     endfunction
 
     // outcomes written down by a case, checked apart from the model
@@ -476,6 +492,7 @@ package pi_traffic;
       packet[83:36] = commands[c].reference_tag;
       packet[99:84] = commands[c].application_tag;
       packet[115:100] = commands[c].application_mask;
+      packet[127:116] = commands[c].reserved;
       return packet;
     endfunction
 
@@ -546,6 +563,10 @@ package pi_traffic;
           reference = 48'hffff_7fff_ffff;
         if (fault & FAULT_REFERENCE_BOTTOM_ZERO)
           reference = 48'hffff_ffff_fffe;
+        if (fault & FAULT_TAGS_GIVEN) begin
+          application = given_application[commands[c].first_sector + n];
+          reference = given_reference[commands[c].first_sector + n];
+        end
         sector_pi[commands[c].first_sector + n] = pack_pi(crc, application, reference, guard_64);
       end
     endfunction
@@ -653,7 +674,9 @@ package pi_traffic;
       end
     endfunction
 
-    // metadata pieces continue one another in the metadata buffer
+    // Metadata pieces continue one another in the metadata buffer. A command
+    // of more than 256 sectors takes more pieces than asked for where one
+    // would pass 4096 bytes.
     function void metadata_pieces(int c, int count, ref piece_t pieces[$]);
       int per_window;
       int position;
@@ -662,6 +685,8 @@ package pi_traffic;
       per_window = pis_per_window(commands[c].guard_64);
       position = random_metadata_start ? random.below(per_window) : 0;
       first = 0;
+      while ((commands[c].count + count - 1) / count > 64 * per_window)
+        count++;
       piece.metadata = 1'b1;
       for (int i = 0; i < count; i++) begin
         int length;
