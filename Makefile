@@ -39,9 +39,14 @@ include flow/escape_off.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff-function signoff-early signoff check-slack check-route ci
+.PHONY: signoff-function signoff-function-eco signoff-early signoff signoff-release signoff-escape-off check-slack check-route ci
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# the patched copy of release 2.1 with its own bench runs
+signoff-function-eco: eco-src
+	$(SIGNOFF) run signoff/$(DESIGN)_escape_off.toml --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/function_escape_off
 
 signoff-early: $(LAYOUT)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out $(SIGNOFF_OUT)/early
@@ -81,7 +86,12 @@ echo "sign-off run $(2) took $$(( ($$(date +%s) - start) / 60 )) minutes" | tee 
 tail -n 40 $(BUILD)/signoff_$(2).log
 endef
 
-signoff: gds
+signoff: signoff-release signoff-escape-off
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_full.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_escape_off.log
+
+# release 2.0, level braeburn_pi
+signoff-release: gds
 	$(call sign_off,$(SIGNOFF_CONFIG),full)
 	$(MAKE) check-slack check-route slvt-share
 	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules
@@ -92,7 +102,23 @@ signoff: gds
 	$(MAKE) x-check
 	$(MAKE) equivalence
 	$(MAKE) handoff
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_full.log
+
+# release 2.1, level braeburn_pi_escape_off: the ECO on release 2.0's routed database
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_escape_off.toml
+
+signoff-escape-off: gds eco-gds eco-synth
+	$(call sign_off,$(ECO_SIGNOFF_CONFIG),escape_off)
+	$(MAKE) check-route-eco
+	scripts/check_slack.sh final $(ECO_LAYOUT)/6_final.log hold
+	$(MAKE) slvt-share SLVT_DEF=$(ECO_LAYOUT)/6_final.def
+	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules RULES_DEF=$(ECO_LAYOUT)/6_final.def
+	scripts/with_pending.sh floorplan $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_LAYOUT)/6_final.def
+	$(MAKE) check-spares-eco
+	$(MAKE) clock-report CLOCK_DEF=$(ECO_LAYOUT)/6_final.def
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_DIR=$(BUILD)/verify/eco_scan
+	$(MAKE) x-check-eco
+	$(MAKE) equivalence-eco
+	$(MAKE) handoff-escape-off
 
 # continuous integration, the README's test command
 ci:
@@ -106,6 +132,11 @@ ci:
 	$(MAKE) check-slack
 	scripts/with_pending.sh rules $(MAKE) --no-print-directory check-rules
 	$(MAKE) equivalence
+	$(MAKE) signoff-function-eco
+	$(MAKE) eco-layout
+	$(MAKE) check-route-eco
+	scripts/check_slack.sh final $(ECO_LAYOUT)/6_final.log hold
+	$(MAKE) equivalence-eco
 
 .PHONY: clean
 clean:

@@ -100,7 +100,7 @@ runs/$(DESIGN)_escape_off.png: $(call stamp,picture_escape_off,$(STAMPS)/eco-lay
     $(ECO_LAYOUT)/6_final.odb
 	grep '^pin spare_' $(ECO_EDITS) | cut -d ' ' -f 2 | sort -u > $(ECO_LAYOUT)/spares_in_use.txt
 	$(LAYOUT_ENV) PICTURE_DEF=$(ECO_LAYOUT)/6_final.def PICTURE_FILE=$@ PICTURE_USED=$(ECO_LAYOUT)/spares_in_use.txt \
-	  PICTURE_NETS=$(ECO_LAYOUT)/changed_nets.txt \
+	  PICTURE_NETS=$(ECO_LAYOUT)/changed_nets.txt PICTURE_RULERS=$(ECO_LAYOUT)/eco_rulers.txt \
 	  $(PICTURE) flow/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 || { tail -n 30 $(ECO_LAYOUT)/picture.log; exit 1; }
 
 # the timing read that chose the gating points, on release 2.0's routed database
@@ -108,3 +108,24 @@ runs/$(DESIGN)_escape_off.png: $(call stamp,picture_escape_off,$(STAMPS)/eco-lay
 escape-timing: $(LAYOUT)/6_final.odb
 	$(LAYOUT_ENV) $(PNR) flow/escape_off_timing.tcl > $(ECO)/timing.log 2>&1 || { tail -n 30 $(ECO)/timing.log; exit 1; }
 	grep '^timing:' $(ECO)/timing.log
+
+# the project's own checks on the patched copy and the ECO's netlist
+.PHONY: x-check-eco equivalence-eco handoff-escape-off
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+x-check-eco: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory x-check X_RTL="$(ECO_RTL)" XCHECK_DIR=$(BUILD)/verify/eco_xcheck
+
+# The patched copy's synthesized netlist against its RTL, as for release 2.0. The ECO's routed
+# netlist against that synthesized netlist is sign-off's own equiv check: the flow's checker found no
+# relation between the routed netlist's registers and the patched RTL's, with either synthesis's
+# stages as hints and with the resets named (run record "Release 2.1").
+equivalence-eco: $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_RTL="$(ECO_RTL)" \
+	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(realpath $(BUILD))/eco/eqcheck
+
+# release 2.1's hand-off set, from the ECO's layout and its own release run
+handoff-escape-off:
+	$(MAKE) --no-print-directory handoff LAYOUT=$(ECO_LAYOUT) HANDOFF=$(BUILD)/handoff_escape_off \
+	  HANDOFF_STAMP=handoff-escape-off HANDOFF_LAYOUT_STAMP=$(STAMPS)/eco-gds \
+	  SIGNOFF_RUN=$(SIGNOFF_OUT)/escape_off SIGNOFF_LOG=$(BUILD)/signoff_escape_off.log

@@ -21,6 +21,44 @@ set_dont_touch [get_cells $marked]
 set_dont_touch [get_nets spare_*]
 check_placement
 
+# each new net from its driver to its loads, in microns, for the picture and the record
+set rulers [open $results/eco_rulers.txt w]
+foreach net [$block getNets] {
+  if {![regexp {^escape} [$net getName]]} continue
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [centre [$iterm getInst]]
+    } else {
+      lappend loads [centre [$iterm getInst]]
+    }
+  }
+  foreach load $loads {
+    puts $rulers [lmap value [concat $driver $load] {format %.2f [microns $value]}]
+  }
+}
+close $rulers
+
+# routed length and layers of each net that the ECO changed
+set report [open $results/eco_nets.txt w]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set names [open $::env(ECO_NETS)]
+while {[gets $names name] >= 0} {
+  set wire [[$block findNet $name] getWire]
+  set layers {}
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  puts $report [format "%-40s %7.1f um  %s" $name [microns [$wire getLength]] [lsort [dict keys $layers]]]
+}
+close $names
+close $report
+
 write_stage 6_final
 write_verilog $results/6_final.v
 write_sdc $results/6_final.sdc

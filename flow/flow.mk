@@ -169,7 +169,11 @@ HANDOFF_SCRIPTS := flow/handoff.tcl scripts/write_sdc.tcl scripts/read_sdc.tcl s
 
 handoff: $(HANDOFF)/done
 
-$(HANDOFF)/done: $(call stamp,handoff,$(STAMPS)/gds $(HANDOFF_SCRIPTS) $(SDC_FILES) $(SIGNOFF_RUN)/report.json)
+# another level's set takes its own stamp and the stamp of its layout
+HANDOFF_STAMP ?= handoff
+HANDOFF_LAYOUT_STAMP ?= $(STAMPS)/gds
+
+$(HANDOFF)/done: $(call stamp,$(HANDOFF_STAMP),$(HANDOFF_LAYOUT_STAMP) $(HANDOFF_SCRIPTS) $(SDC_FILES) $(SIGNOFF_RUN)/report.json)
 	@for file in $(HANDOFF_LAYOUT) $(SIGNOFF_REPORTS); do \
 	  [ -f $$file ] || { echo "FAIL  no $$file"; exit 1; }; \
 	done

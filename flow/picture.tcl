@@ -17,6 +17,7 @@ proc draw {} {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Rulers" visible true
 
   # one colour a unit, and the spares over them in a colour of their own
   foreach unit {u_ingress u_tag_map u_lanes u_accumulator u_tracker} group {0 1 2 3 4} {
@@ -29,9 +30,18 @@ proc draw {} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} continue
     set names [open $::env($variable)]
     while {[gets $names name] >= 0} {
-      select -type $type -name $name -highlight 6
+      select -type $type -name $name -highlight 5
     }
     close $names
+  }
+
+  # lines from driver to load of the nets that an ECO made
+  if {[info exists ::env(PICTURE_RULERS)] && $::env(PICTURE_RULERS) ne ""} {
+    set rulers [open $::env(PICTURE_RULERS)]
+    while {[gets $rulers line] >= 0} {
+      gui::add_ruler {*}$line
+    }
+    close $rulers
   }
 
   set die [[ord::get_db_block] getDieArea]
