@@ -348,6 +348,42 @@ formatted with type 3 must be written as 3. Firmware that sends 0 in these
 bits, as it could for release 1.0, where they were reserved, therefore gets
 namespaces that escape on an application tag of 0xFFFF.
 
+Escape off (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 gives bit 9 of the configuration packet a meaning: at 1 it turns
+the escape values off for the whole block, so that every enabled check applies
+to every sector, as SBC-4 has it (Braeburn-PI interface, "Escape off").
+Release 2.0 ignores the bit, and release 2.1 with the bit at 0 behaves as
+release 2.0.
+
+.. list-table:: Escape off
+   :header-rows: 1
+
+   * - Event
+     - Escape off
+   * - Any configuration packet
+     - Takes the packet's bit 9, whatever its namespace
+   * - Core reset
+     - 0
+   * - Host reset
+     - Kept
+
+The register is one for the block, so every configuration packet writes it.
+Firmware that sets escape off must set bit 9 in every configuration packet
+that it sends afterwards, and must change the bit's value only while no
+command is active (every accepted command has given its status). A command
+that is active across a change may have each of its sectors judged either
+way.
+
+Release 2.1 is a metal-only change of release 2.0 (see `Spare cells`_). Its
+base layers, placement, pins and abstract are release 2.0's. The ECO changes
+the masks of M1 to M4 and of the vias V1 to V3 only: its new wires lie on M2
+to M4, and M1 changes only where the old wiring of a changed net reached a
+pin. The layers from V4 up to M9 are those of release 2.0, which sign-off's
+``frozen`` check proves for level ``braeburn_pi_escape_off``. Its views are written by ``make
+handoff-escape-off`` into ``build/handoff_escape_off``.
+
 Scan
 ----
 

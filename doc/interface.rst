@@ -184,7 +184,11 @@ Configuration packet (``cmd_packet[0]`` = 1):
      - protection type
      - 1, 2 or 3, the type the namespace is formatted with. 0 is taken as
        type 1.
-   * - 127:9
+   * - 9
+     - escape off
+     - Release 2.1: 1 turns the escape values off for the whole block (see
+       `Escape off`_). Release 2.0 ignores the bit.
+   * - 127:10
      - reserved
      - Ignored.
 
@@ -419,6 +423,31 @@ compared with 0xFFFF in all 16 bits, whatever the command's application tag
 mask, and the expected reference tag plays no part. The check enables do not
 gate the escape, since a check that is off gives no error anyway.
 
+Escape off
+^^^^^^^^^^
+
+Release 2.1 can also check writes under the rule of SBC-4, in which a write's
+PI is checked whatever its tags unless the command disables checking. Bit 9
+of the configuration packet is escape off. Every configuration packet writes
+it, in the cycle in which it writes its namespace entry, into one register for
+the whole block. The core reset clears it, and a host reset leaves it as it
+is. Release 2.0 ignores the bit.
+
+With escape off at 0 the block behaves exactly as release 2.0. With escape
+off at 1 no sector is escaped, and each enabled check applies to every sector
+whatever its tags and its namespace's protection type.
+
+The host must change the value of escape off only while no command is
+active, that is, when every accepted command has given its status. A
+configuration packet that writes the value already held may come at any
+time. Each sector of a command that is active while the value changes may be
+judged with either value, because the bit acts when a PI is unpacked and a
+command does not keep the value that it saw at acceptance. The
+bit is written when the configuration packet leaves the four packet
+registers, which is at the earliest in the cycle after the packet is
+accepted, and applies to the PIs that the block unpacks after that
+(Braeburn-PI specification, "Escape off").
+
 The protection type changes nothing but the escape. A type 3 command whose
 reference tag check is enabled still expects the initial reference tag plus
 *n*, so a type 3 command whose PIs do not follow that rule must have its
@@ -471,6 +500,21 @@ reference tag check cleared.
        2^32 - 1 or 2^48 - 1)
      - No effect on the escape. An expected tag with all bits set escapes
        nothing, because only the PI's tags count.
+   * - Release 2.1, escape off at 1, PI with an escape value of its type
+     - Not escaped. Each enabled check applies, and a check that is off gives
+       no error.
+   * - Release 2.1, escape off set by a configuration packet of any
+       namespace
+     - Applies to the commands of every namespace.
+   * - Release 2.1, core reset
+     - Escape off returns to 0 with the namespace table. A configuration
+       packet still in the packet registers when the core reset starts is
+       discarded, and its bit 9 is not written.
+   * - Release 2.1, host reset
+     - Escape off keeps its value.
+   * - Release 2.1, escape off changed while a command is active
+     - Not allowed. Each sector of that command may be judged with either
+       value.
 
 Normal operation
 ----------------

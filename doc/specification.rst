@@ -621,6 +621,33 @@ checked sectors alike.
 Each of them is a scan flop on ``core_clk`` and joins the chain of the
 nearest register.
 
+Escape off
+~~~~~~~~~~
+
+Release 2.1 adds escape off (Braeburn-PI interface, "Escape off") as an ECO
+on the routed database of release 2.0. One register, ``escape_off``, stands
+beside the namespace table in the command port and is written under the same
+condition as the table: in the cycle in which a configuration packet is at
+the head of the packet registers, it takes bit 9 of that packet, and
+``core_reset`` clears it in the same clause that clears the table. The
+accumulator's own reset, a cycle later, plays no part.
+
+The gate stands ahead of the ``escapes`` registers of the PI unpacker, which
+keep their names: each register stores its candidate's escape only while
+``escape_off`` is 0. A configuration packet taken at the head in cycle *C*
+therefore sets ``escape_off`` from cycle *C* + 1, and every PI candidate whose
+checks the unpacker registers at the end of cycle *C* + 1 or later is judged
+with the new value. A candidate registered in cycle *C* or before keeps the
+old one. The register is static while commands run, because the host changes
+the bit only while no command is active, so its path to the unpacker is
+timed like any other but never decides a verdict in mid-command.
+
+In the layout the register is a spare scan flop of the tracker, and the gate
+of each candidate is a spare NAND2 and inverter on one term of the
+candidate's escape, a net that feeds nothing else (run record "Release
+2.1"). The escape's function at the register is the same as the RTL's, so
+the netlist is proved equal to the patched RTL register by register.
+
 Internal interfaces
 -------------------
 

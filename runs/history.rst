@@ -153,3 +153,19 @@ it and ``make handoff-escape`` wrote its hand-off set into
 ``build/handoff_escape``. ``make handoff`` wrote the hand-off sets of both
 releases, into ``build/handoff`` for release 1.0 (``make handoff-release``
 alone) and ``build/handoff_escape`` for release 1.1.
+
+Latency figures
+~~~~~~~~~~~~~~~
+
+The README gives the verdict latency as the sign-off figures
+``bench_worst_latency_data`` and ``bench_worst_latency_pi`` of the workload
+run: the worst verdict whose last beat was read alone, counted in core cycles
+from the FIFO read of that beat, which the testbench estimates. Release 1.0
+gave 14 after a data beat and 8 after a PI, and releases 2.0 and 2.1 give the
+same. The directed cases of the latency run reach more: 16 after a data read
+(``data_worst``, judged by the testbench) and 14 after the PI read
+(``pi_worst``, with beats queued), which a copy of the verdict monitor that
+reports every verdict saw, while the testbench counts 15 from the earliest
+allowed read and does not judge it (``make model-bound``, commit e513ede).
+The limit is 16 cycles for a data-last and for a PI-last sector in every
+arrival order (Braeburn-PI specification, Latency).

@@ -2,8 +2,10 @@ Release 2.0
 ===========
 
 Release 2.0 is the next revision of ``braeburn_pi`` in the same outline,
-ports, pins, clocks, modes, macros, power grid and limits. Three changes make
-it, so that the fixes after it can be made in metal and signed off:
+ports, clocks, modes, macros, power grid and limits. Its pins keep their
+edges, layers and order, but 248 of the 797 moved inside their edge regions
+(see "What failed or went unchecked" below). Three changes make it, so that
+the fixes after it can be made in metal and signed off:
 
 #. The escape values of the protection type, which release 1.1 added as an
    ECO, are part of the RTL and the testbench (commit 99c843f), and the ECO
