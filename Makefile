@@ -101,7 +101,7 @@ signoff-release: gds
 	$(MAKE) scan-sim SCAN_LAYOUT=$(LAYOUT)/6_final.odb
 	$(MAKE) x-check
 	$(MAKE) equivalence
-	$(MAKE) handoff
+	$(MAKE) handoff-release
 
 # release 2.1, level braeburn_pi_escape_off: the ECO on release 2.0's routed database
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_escape_off.toml

@@ -7,8 +7,8 @@ fillers, and 28 memory macros. ``core_clk`` runs at 1.35 GHz (740.7 ps) and
 ``host_clk`` at 500 MHz (2.000 ns), and the two are asynchronous. Signals
 route on M2 to M7 inside the block. M8 and M9 carry its power grid, and the
 straps of both layers are its supply pins. The block is delivered as the set
-of views that ``make handoff`` writes into ``build/handoff``, described under
-`Views`_.
+of views that ``make handoff`` writes into ``build/handoff`` for release 2.0
+and ``build/handoff_escape_off`` for release 2.1, described under `Views`_.
 
 Unless a figure names another run, the figures here are those of release
 2.0, the layout of commit a43833a (``make gds``, eight threads), with the
@@ -381,8 +381,9 @@ base layers, placement, pins and abstract are release 2.0's. The ECO changes
 the masks of M1 to M4 and of the vias V1 to V3 only: its new wires lie on M2
 to M4, and M1 changes only where the old wiring of a changed net reached a
 pin. The layers from V4 up to M9 are those of release 2.0, which sign-off's
-``frozen`` check proves for level ``braeburn_pi_escape_off``. Its views are written by ``make
-handoff-escape-off`` into ``build/handoff_escape_off``.
+``frozen`` check proves for level ``braeburn_pi_escape_off``. Its views are
+written by ``make handoff-escape-off`` into ``build/handoff_escape_off`` from
+the level's own release run (``build/signoff/escape_off``).
 
 Scan
 ----
@@ -550,9 +551,10 @@ slot beside it.
 Views
 -----
 
-``make handoff`` writes the set into ``build/handoff`` from the final layout
-as it stands and never starts a layout stage. It takes the cited sign-off run
-from the make variables ``SIGNOFF_RUN`` (the run folder) and ``SIGNOFF_LOG``
+``make handoff`` writes both sets, release 2.0's into ``build/handoff`` (``make
+handoff-release`` alone) and release 2.1's into ``build/handoff_escape_off``
+(``make handoff-escape-off`` alone), each from its final layout as it
+stands, and never starts a layout stage. It takes the cited sign-off run from the make variables ``SIGNOFF_RUN`` (the run folder) and ``SIGNOFF_LOG``
 (its console output), and the layout's commit from ``LAYOUT_COMMIT``. It
 fails when any of them is missing, and when the cited run is not a passing
 run of the release bars.

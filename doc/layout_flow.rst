@@ -296,8 +296,8 @@ given.
 Hand-off views
 --------------
 
-``make handoff`` writes the set that chip integration takes into
-``build/handoff`` from the final layout as it stands and from a passing run
+``make handoff-release`` writes release 2.0's set that chip integration takes
+into ``build/handoff`` from the final layout as it stands and from a passing run
 of the release bars (``build/signoff/full``), which ``make signoff`` makes. It
 never starts a layout stage, so ``make gds`` comes first. The set and its use are described
 in the Braeburn-PI integration, "Views".

@@ -110,7 +110,7 @@ escape-timing: $(LAYOUT)/6_final.odb
 	grep '^timing:' $(ECO)/timing.log
 
 # the project's own checks on the patched copy and the ECO's netlist
-.PHONY: x-check-eco equivalence-eco handoff-escape-off
+.PHONY: x-check-eco equivalence-eco handoff-escape-off handoff
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 x-check-eco: $(ECO_SRC)/design.json
@@ -124,8 +124,11 @@ equivalence-eco: $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_RTL="$(ECO_RTL)" \
 	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(realpath $(BUILD))/eco/eqcheck
 
-# release 2.1's hand-off set, from the ECO's layout and its own release run
+# both releases' sets, each from its own release run
+handoff: handoff-release handoff-escape-off
+
+# release 2.1's set, from the ECO's layout
 handoff-escape-off:
-	$(MAKE) --no-print-directory handoff LAYOUT=$(ECO_LAYOUT) HANDOFF=$(BUILD)/handoff_escape_off \
+	$(MAKE) --no-print-directory handoff-release LAYOUT=$(ECO_LAYOUT) HANDOFF=$(BUILD)/handoff_escape_off \
 	  HANDOFF_STAMP=handoff-escape-off HANDOFF_LAYOUT_STAMP=$(STAMPS)/eco-gds \
 	  SIGNOFF_RUN=$(SIGNOFF_OUT)/escape_off SIGNOFF_LOG=$(BUILD)/signoff_escape_off.log

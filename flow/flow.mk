@@ -81,7 +81,7 @@ CHECK_DEF ?= $(LAYOUT)/3_place.def
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(LAYOUT_ENV) CHECK_DEF=$(CHECK_DEF) SCAN_DEF=$(LAYOUT)/2_scan.def $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: cts route eco final gds layout check-rules clock-report slvt-share handoff
+.PHONY: cts route eco final gds layout check-rules clock-report slvt-share
 
 cts: $(LAYOUT)/4_cts.odb
 
@@ -165,9 +165,9 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_SCRIPTS := flow/handoff.tcl scripts/write_sdc.tcl scripts/read_sdc.tcl scripts/feedthrough_lef.py \
   scripts/manifest.py scripts/check_views.py
 
-.PHONY: handoff pin-table check-views check-views-broken check-sdc-broken port-paths
+.PHONY: handoff-release pin-table check-views check-views-broken check-sdc-broken port-paths
 
-handoff: $(HANDOFF)/done
+handoff-release: $(HANDOFF)/done
 
 # another level's set takes its own stamp and the stamp of its layout
 HANDOFF_STAMP ?= handoff
