@@ -1113,6 +1113,14 @@ Host reset handshake:
    ``host_reset_active`` and reads the FIFO again.
 #. The host side sees the acknowledge low and raises ``cpl_ready``.
 
+The host side leaves its reset on the second host edge after ``host_rst_n``
+rises. Seeing the acknowledge, it enters the settling states on the third and
+fourth edges and drops the request on the fifth. The core needs at least two
+core cycles to see the request low and drop the acknowledge, and the host's
+synchronizer then takes two edges, so ``cpl_ready`` is set on the eighth host
+edge after ``host_rst_n`` rises at the earliest and never while the
+acknowledge is still high.
+
 An acknowledge that is still high can be trusted only while the request never
 fell. A host reset that arrives after the request has dropped therefore waits
 for the acknowledge to fall and then for a new one. A core reset clears the

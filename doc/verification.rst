@@ -1648,7 +1648,14 @@ Not covered
   (``signoff run --only mutants --seed 2`` on commit 99c843f's RTL, 53
   mutants, 43 caught, 3 equivalent) put a mutant there, and of the draws
   with seeds 3 and 4 only seed 3 put one there, which is equivalent.
-- That second draw left seven survivors, which have no test yet:
+- That second draw left seven survivors. Run again on commit 6bebb7b it
+  leaves six, since the 16-sector command of the error walk catches
+  ``stage_high[7]``. The host reset check of ``cpl_ready`` (seen high at the
+  ninth host edge after ``host_rst_n`` rises at the earliest) fails on both
+  mutants of ``opening``, run by hand on the draw's mutated netlist, and bit
+  55 of stage 2 cancels between the two granules of a beat (run record
+  "Release 2.1"). The draw was not run again with that check. The seven, as
+  first listed:
 
   - ``pi_trk_status`` line 45, the completion of slot 179 stuck at 0 in the
     status lookup;

@@ -17,6 +17,9 @@ module braeburn_pi_tb;
   // core edges after the fall of host_rst_n by which tag_ready is low
   localparam int TAG_READY_FALL = 6;
 
+  // host edges after the rise of host_rst_n before cpl_ready is seen high
+  localparam int CPL_OPEN_EDGES = 9;
+
   // reads held until a scenario lets them go
   localparam int GROUP_HOLD = 1;
   localparam int GROUP_BURST = 2;
@@ -151,6 +154,8 @@ module braeburn_pi_tb;
   int host_reset_edges = 0;
   bit cpl_blocked = 1'b0;
   realtime host_rise_time = 0;
+  int host_edges_out = 0;
+  bit watch_cpl_open = 1'b0;
   bit stray_on_host_reset = 1'b0;
   int first_beat_access = -1;
   bit watch_first_beat = 1'b0;
@@ -648,6 +653,20 @@ module braeburn_pi_tb;
           fail("cpl_ready fell during a core reset while the fifo had room");
       end
 
+      // The host side clears its pointer, drops the request two edges later
+      // and waits for the acknowledge to fall through its synchronizer, so
+      // cpl_ready is set on the eighth host edge after host_rst_n rises at
+      // the earliest and is first seen at the ninth.
+      if (watch_cpl_open) begin
+        host_edges_out++;
+        if (cpl_ready === 1'b1) begin
+          watch_cpl_open = 1'b0;
+          if (host_edges_out < CPL_OPEN_EDGES)
+            fail($sformatf("cpl_ready high at host edge %0d after host_rst_n rose, %0d at the earliest",
+                           host_edges_out, CPL_OPEN_EDGES));
+        end
+      end
+
       // no beat until the host side has been out of reset for two cycles
       if (cpl_blocked) begin
         if (cpl_ready !== 1'b0)
@@ -711,6 +730,7 @@ module braeburn_pi_tb;
       host_reset_open = 1'b1;
       host_reset_edges = 0;
       cpl_blocked = 1'b1;
+      watch_cpl_open = 1'b0;
       watch_first_beat = 1'b0;
       if (stray_on_host_reset)
         traffic.stray_tag = TAGS - 1;
@@ -721,8 +741,11 @@ module braeburn_pi_tb;
   end
 
   always @(posedge host_rst_n) begin
-    if (running)
+    if (running) begin
       host_rise_time = $realtime;
+      host_edges_out = 0;
+      watch_cpl_open = 1'b1;
+    end
   end
 
   // scenario steps
