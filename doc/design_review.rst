@@ -16,7 +16,10 @@ and the separately synthesized datapath of release 2.0. Rows R1 to R8 come
 from a review of the changed sections of the specification and the floorplan
 of release 2.0 (the escape as part of the design, the datapath synthesis and
 the spares) by a reviewer who had no part in them, on a placed layout before
-the spare plan took its final form. A fault is
+the spare plan took its final form. Rows Y1 to Y5 are findings of a review
+of what release 2.0 landed (its README, run records, floorplan, spare plan,
+verification document and layout picture), and rows Q1 to Q4 come from a
+review of the plan for release 2.1, escape off as a metal-only ECO. A fault is
 high when it can give a wrong verdict or status, lose data or hang a port, and
 medium when it breaks an ordering rule within a margin of a few cycles or
 misses a rate, a timing budget or a layout target. Bench runs are named as in
@@ -580,3 +583,96 @@ the Braeburn-PI verification.
        within 6 um.
      - spare table and check of commit a43833a; the check failed on a copy
        of the routed DEF without one delay buffer of the high context memory
+   * - Y1
+     - low
+     - The record of release 2.0 opened by saying that it keeps release 1.0's
+       pins, and later listed 248 of 797 pins moved by up to 82.8 um.
+     - The record says what was kept (each pin's edge, layer and order) and
+       what moved (248 pins inside their edge regions).
+     - run record "Release 2.0"; ``make check-floorplan`` and sign-off
+       ``pins`` of the release run
+   * - Y2
+     - medium
+     - The second draw of mutants (seed 2) left seven survivors without a
+       test, among them bit 55 of stage 2's 16-bit product, which the 16-bit
+       guard was said never to read, without a proof.
+     - A rerun of the draw on release 2.0's RTL gives six survivors, since a
+       test of commit 91a3529 catches ``stage_high[7]``. A check of the
+       testbench now fails when ``cpl_ready`` is seen high before the ninth
+       host edge after ``host_rst_n`` rises (Braeburn-PI specification, host
+       reset handshake). Bit 55 of stage 2 is argued equivalent from the RTL.
+       Three survivors (slot 179's completion in the status lookup,
+       ``reading[3]`` in the second merge, the room test of
+       ``released_ready``) have no test.
+     - the draw of seed 2 on commit 6bebb7b (53 mutants, 44 caught, 3
+       equivalent, 6 survivors); the mutated netlist of that draw with the
+       new testbench, run by hand: the two mutants of ``opening`` fail
+       ``host_reset``. The draw was not run again, so Y2 stays open (run
+       record "Release 2.1")
+   * - Y3
+     - medium
+     - No draw had put a mutant in the escape logic, so its tests were
+       unmeasured.
+     - Every row of the interface's table "Escape against the other rules"
+       has a directed case that fails when the row's outcome changes, and
+       two further draws of mutants were run on release 2.0's RTL.
+     - testbench of commit 91a3529 (Braeburn-PI verification, "Escape rows");
+       draws with seeds 3 and 4, 48 and 45 caught, two survivors proved
+       equivalent and five changes of timing listed without a test
+   * - Y4
+     - medium
+     - Commands of more than 256 sectors and packets with nonzero reserved
+       bits were never sent.
+     - Commands of 272 and 1,024 sectors and configuration and command
+       packets with their reserved bits set are sent. They found no fault in
+       release 2.0.
+     - testbench of commit 91a3529 (Braeburn-PI verification, "Long
+       commands" and "Reserved bits")
+   * - Y5
+     - low
+     - Cells of the README's targets table held paragraphs.
+     - The cells hold figures, and the explanation of the latency figures
+       moved to the record "Release history".
+     - README of release 2.1
+   * - Q1
+     - high
+     - A long new net routed by the flow goes up to M5 to M7, and the router
+       on a routed database moves neighbouring nets and clock trunks, so the
+       frozen layers, the rerouted-net goal and the trunk rule fail.
+     - The changed nets alone are routed on M2 to M4 in a session read from
+       the DEF, with every other net held as special wiring, and their wiring
+       is spliced into the edited DEF. Spare buffers repeat the crossing to
+       the unpacker, and only nets routed at M4 and below are tapped.
+     - ECO stage of commit 6137750 (0 router violations, 495 um, none above
+       M4); sign-off ``frozen`` of level ``braeburn_pi_escape_off``, V4 to M9
+       unchanged and 25 nets rerouted
+   * - Q2
+     - medium
+     - The escape gate is two spare cells on one of the tightest paths, and
+       no cell may be resized to mend a miss.
+     - The gating point is chosen from release 2.0's slack at SS: one AND
+       term inside each escape's cone, with +124.9 and +150.5 ps, against
+       +100.6 and +78.5 ps at the registers' inputs.
+     - ``make escape-timing``; the ECO's setup at SS, +46.1 ps by the flow's
+       timer on the first candidate's path (run record "Release 2.1")
+   * - Q3
+     - medium
+     - A register at the accumulator takes the accumulator's reset a cycle
+       late, and a gate on another side of the ``escapes`` registers than
+       the RTL's fails equivalence.
+     - The RTL patch comes first, with the register beside the namespace
+       table under ``core_reset`` and the gate ahead of the ``escapes``
+       registers, and the metal copies its function.
+     - sign-off ``equiv`` of the ECO's netlist against the synthesized
+       patched copy; the escape-off cases of the testbench on the patched
+       copy, including a configuration packet at the head when a core reset
+       starts
+   * - Q4
+     - low
+     - Spare tie nets are marked don't-touch, and an old tie wire left on a
+       cut pin shorts to the new net.
+     - The ECO script clears the marks of the spares and tie nets that it
+       uses and sets them again, and destroys and reroutes every cut tie net,
+       which the rerouted-net goal counts.
+     - ECO stage of commit 6137750 (6 tie nets rerouted); sign-off ``lvs``
+       and ``drc`` of level ``braeburn_pi_escape_off``
