@@ -204,9 +204,9 @@ exit 0. Each level's release run took 53 minutes:
 ``lock`` had nothing to compare in that checkout, because the run stood
 outside the project's usual folder. Each level's own checks ran after its
 release run and passed, and ``make handoff-escape-off`` wrote release 2.1's
-set. Release 2.0's figures below come from its release run at 9c216eb, release
-2.1's from this run (sign-off figures) and from the own checks on the ECO
-layout of the same commit.
+set. The figures below come from the two release runs of this ``make signoff``,
+level ``braeburn_pi`` for release 2.0 and level ``braeburn_pi_escape_off``
+for release 2.1.
 
 .. list-table:: Release 2.0 and release 2.1
    :header-rows: 1
