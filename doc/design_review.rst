@@ -596,19 +596,15 @@ the Braeburn-PI verification.
      - The second draw of mutants (seed 2) left seven survivors without a
        test, among them bit 55 of stage 2's 16-bit product, which the 16-bit
        guard was said never to read, without a proof.
-     - A rerun of the draw on release 2.0's RTL gives six survivors, since a
-       test of commit 91a3529 catches ``stage_high[7]``. A check of the
-       testbench now fails when ``cpl_ready`` is seen high before the ninth
-       host edge after ``host_rst_n`` rises (Braeburn-PI specification, host
-       reset handshake). Bit 55 of stage 2 is argued equivalent from the RTL.
-       Three survivors (slot 179's completion in the status lookup,
-       ``reading[3]`` in the second merge, the room test of
-       ``released_ready``) have no test.
-     - the draw of seed 2 on commit 6bebb7b (53 mutants, 44 caught, 3
-       equivalent, 6 survivors); the mutated netlist of that draw with the
-       new testbench, run by hand: the two mutants of ``opening`` fail
-       ``host_reset``. The draw was not run again, so Y2 stays open (run
-       record "Release 2.1")
+     - Three new latency cases catch the three survivors that had no
+       test (``status_order`` places every command slot second and third in
+       the status lookahead, ``pi_pair`` makes the second PI of a pair merge
+       in banks 2 and 3, ``pi_queue`` queues one-PI beats behind a backlog).
+       The host reset check of ``cpl_ready`` catches both mutants of
+       ``opening``. Bit 55 of stage 2 is argued equivalent from the RTL.
+     - the draw of seed 2 with the bench of this revision: 53 mutants, 49
+       caught, 3 equivalent, one survivor (bit 55 of stage 2). See the
+       verification document, "Not covered"
    * - Y3
      - medium
      - No draw had put a mutant in the escape logic, so its tests were

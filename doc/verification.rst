@@ -498,9 +498,39 @@ come first, because the first failed assertion stops the run.
      - Where the PI's beat arrives the same number of cycles behind the data
        beat in both banks, the verdict leaves the same number of cycles after
        the data beat, at least four such pairs
+   * - ``pi_queue``
+     - Twice, a backlog of 24 full metadata beats of another command, then
+       six metadata beats of one PI each for a six-sector command whose data
+       has all been sent
+     - Each of the six beats crosses before the verdict of the one before it
+       (they queue), and each verdict leaves at most three cycles after the
+       one before it (Braeburn-PI specification, Accumulator: ``pi_ready`` is
+       1 when the unpacker will hold at most one beat with at most six PIs
+       left, so each queued beat is let in while the one before it is held).
+       Release 2.0's RTL gives three cycles after the last full beat and two
+       after that
+   * - ``pi_pair``
+     - 72 trials of three to eight 512-byte sectors, the last sector's data
+       split before its last 64 or 192 bytes, its PIs in two metadata reads
+       sent back to back, the last two PIs in the second read, after zero to
+       two idle host cycles. The same beats go to a last slot of bank 2 and
+       of bank 3, so that the pair's second PI often merges into the write of
+       the last data update
+     - Where both reads' beats arrive the same numbers of cycles behind the
+       data beat in both banks, the bank 3 verdict leaves within one cycle of
+       the bank 2 verdict's number of cycles after the data beat, at least
+       eight such pairs. The cycle allowed is one that release 2.0's RTL shows
+       in 2 of 16 pairs in the whole latency run (none of 10 when the case
+       runs alone), whose cause was not found. A second PI that waits instead of
+       merging leaves two cycles later
    * - ``status_order``
      - Twice, three one-sector commands whose data beats arrive in the
-       reverse of their submission order
+       reverse of their submission order. Then 32 rounds of eight such groups
+       that place command slot 8R + G second, 8R + G + 128 third and 8R + G
+       + 64 at the head, each command's data read ending in error at its
+       first beat and each later group's data after 12 idle host cycles,
+       so that every command slot is looked up once in the second and once
+       in the third place of the status lookahead
      - Each status leaves 12 cycles after its command's last verdict or one
        cycle after the status before it, whichever is later (Braeburn-PI
        specification, Completion tracker: the head looks up the first three
@@ -582,8 +612,14 @@ the verdicts whose last beat queued, counted from the earliest read.
    * - ``pi_merge``
      - pass, 14 pairs compared
      - pass
-   * - ``status_order``
+   * - ``pi_queue``
      - pass
+     - not run
+   * - ``pi_pair``
+     - pass, 16 pairs compared
+     - not run
+   * - ``status_order``
+     - pass (34 rounds, the copy ran the first two)
      - pass
    * - ``walk_start``
      - pass
@@ -1074,7 +1110,11 @@ dropped. With the escape rows, long command and reserved bit cases and the
 tests of the draws with seeds 3 and 4, the bench check alone gave 30.1 s
 (``--only bench -j 4``). ``sector_counts`` now simulates 31 us instead of 21
 us and ``tag_checks`` 8 us instead of 6, and the figures of the runs are
-unchanged.
+unchanged. The cases ``pi_queue`` and ``pi_pair`` and the 32 rounds of
+``status_order`` add about 4.5 s to the latency run alone (2.8 s before, 7.6 s
+after, in the simulator on an idle machine with the unmutated RTL). The bench
+check then gave 38.6 s, with a draw of mutants and a second bench check
+running beside it, so the runs are close to the 40 s that sign-off asks for.
 
 The one branch that no run reaches is the ``else`` at line 408 of
 ``pi_tag_map``, which holds a beat in the beat register. Every directed beat
@@ -1648,27 +1688,42 @@ Not covered
   (``signoff run --only mutants --seed 2`` on commit 99c843f's RTL, 53
   mutants, 43 caught, 3 equivalent) put a mutant there, and of the draws
   with seeds 3 and 4 only seed 3 put one there, which is equivalent.
-- That second draw left seven survivors. Run again on commit 6bebb7b it
-  leaves six, since the 16-sector command of the error walk catches
-  ``stage_high[7]``. The host reset check of ``cpl_ready`` (seen high at the
-  ninth host edge after ``host_rst_n`` rises at the earliest) fails on both
-  mutants of ``opening``, run by hand on the draw's mutated netlist, and bit
-  55 of stage 2 cancels between the two granules of a beat (run record
-  "Release 2.1"). The draw was not run again with that check. The seven, as
-  first listed:
+- That second draw left seven survivors. Run again with the bench of
+  this revision (``signoff run signoff/braeburn_pi.toml --only mutants --seed
+  2 -j 4``, 446 s) it drew the same 53 mutants and caught 49, with 3 proved
+  equivalent and one survivor. The seven, as first listed, and what answers
+  each:
 
   - ``pi_trk_status`` line 45, the completion of slot 179 stuck at 0 in the
-    status lookup;
+    status lookup: caught by ``latency``, case ``status_order``, which now
+    places every command slot second and third in the lookahead ("status of
+    command 179 at cycle 25440, expected 25439" in the whole latency run);
   - ``pi_acc_scheduler`` line 121, ``reading[3]`` inverted in the second
-    merge;
+    merge: caught by ``latency``, case ``pi_pair`` ("slot 51 (bank 3) verdict
+    16 cycles after its data beat, 14 in bank 2");
   - ``pi_ingress_host`` line 132, ``~acknowledge`` inverted, and ``state ==
-    OPEN`` stuck at 1, in the opening of the host handshake;
-  - ``pi_crc_shift_stage`` line 43, bit 55 of the 16-bit product of stage 2
-    inverted, a bit that the 16-bit guard never reads (not proved);
+    OPEN`` stuck at 1, in the opening of the host handshake: both caught by
+    ``host_reset`` (``cpl_ready`` high before the ninth host edge after
+    ``host_rst_n`` rises);
   - ``pi_crc_lanes`` line 160, ``stage_high[7]`` stuck at 0 in the early
-    announcement of an update;
+    announcement of an update: caught by ``sector_counts``;
   - ``pi_acc_unpack`` line 250, the room test of the waiting beat stuck at 0
-    in ``released_ready``.
+    in ``released_ready``: caught by ``latency``, case ``pi_queue`` ("slot 9
+    verdict at cycle 6053, 4 cycles after slot 8");
+  - ``pi_crc_shift_stage`` line 43, bit 55 of stage 2's held value inverted
+    where the stage does not shift with the 16-bit guard: survives. With one
+    lane both granules of a beat pass that stage with the same jump and are
+    added at the last stage, so the inversion cancels. This is an argument
+    from the RTL, and it holds only while the accumulator reads the lane's
+    result in the cycles of ``lane_valid``.
+- ``pi_pair`` compares banks 3 and 2 only. The pair of a bank 1 slot starts
+  with a PI of bank 0, and in trial runs of the case its verdicts differed
+  from bank 2's by up to three cycles at equal crossing offsets, which was
+  not explained. Banks 3 and 2 differ by one cycle in 2 of 16 compared
+  trials of the whole latency run, also unexplained, so the case allows one
+  cycle and catches a change only where the second PI loses two.
+- ``pi_queue`` checks a bound (three cycles between queued one-PI beats'
+  verdicts) taken from release 2.0's RTL, not an exact cycle.
 - The draws with seeds 3 and 4 leave five survivors without a test, all of
   them changes of timing that no run shows beyond a stated bound: the bank 3
   early merge of ``pi_acc_scheduler``, the status reader's turn in

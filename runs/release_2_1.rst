@@ -242,21 +242,45 @@ for release 2.1.
      - 
      - 25 (goal at most 25)
 
-Y2 of the review of release 2.0 stays open. A rerun of the seed-2 draw on
-commit 6bebb7b gave 53 mutants, 44 caught, 3 equivalent and six survivors,
-since a test of commit 91a3529 catches ``stage_high[7]``. The testbench now
-fails when ``cpl_ready`` is seen high before the ninth host edge after
-``host_rst_n`` rises, which the two mutants of ``opening`` in the host
-handshake break (seen at edges 4 and 7 with the draw's mutated netlist and
-the new testbench, run by hand, while the unmutated netlist passes all twelve
-runs). The mutant of bit 55 of stage 2 inverts the held value of a stage
-that does not shift, and with one lane both granules of a beat pass that
-stage with the same jump and are added at the last stage, so the inversion
-cancels. This is an argument from the RTL, not a machine proof, and it holds
-only while the accumulator reads the lane's result in the cycles of
-``lane_valid``. Slot 179's completion in the status lookup, ``reading[3]`` in
-the second merge and the room test of ``released_ready`` have no test. The
-draw was not run again with the new testbench.
+Y2 of the review of release 2.0. A rerun of the seed-2 draw on commit
+6bebb7b gave 53 mutants, 44 caught, 3 equivalent and six survivors, since a
+test of commit 91a3529 catches ``stage_high[7]``. The testbench then gained a
+check that ``cpl_ready`` is not high before the ninth host edge after
+``host_rst_n`` rises, which both mutants of ``opening`` in the host handshake
+break, and three latency cases. ``status_order`` places every command slot
+second and third in the status lookahead, ``pi_pair`` sends a command's last
+two PIs in a read of their own right behind the others so that the pair's
+second PI merges into the last data update in banks 2 and 3, and
+``pi_queue`` queues one-PI beats behind a backlog of full beats. The draw run
+again with that bench (``signoff run signoff/braeburn_pi.toml --only mutants
+--seed 2 -j 4``, 446 s) gave 53 mutants, 49 caught, 3 equivalent and one
+survivor.
+
+.. list-table:: Survivors of the first seed-2 draw, in the draw with this bench
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - slot 179's completion stuck at 0 in the status lookup
+     - caught, ``latency`` (``status_order``)
+   * - ``reading[3]`` inverted in the second merge
+     - caught, ``latency`` (``pi_pair``)
+   * - ``~acknowledge`` inverted in ``opening``
+     - caught, ``host_reset``
+   * - ``state == OPEN`` stuck at 1 in ``opening``
+     - caught, ``host_reset``
+   * - ``stage_high[7]`` stuck at 0
+     - caught, ``sector_counts``
+   * - room test of the waiting beat stuck at 0 in ``released_ready``
+     - caught, ``latency`` (``pi_queue``)
+   * - bit 55 of stage 2's held value inverted
+     - survived, argued equivalent from the RTL
+
+The mutant of bit 55 of stage 2 inverts the held value of a stage that does
+not shift, and with one lane both granules of a beat pass that stage with the
+same jump and are added at the last stage, so the inversion cancels. This
+holds only while the accumulator reads the lane's result in the cycles of
+``lane_valid``.
 
 What failed or went unchecked
 -----------------------------

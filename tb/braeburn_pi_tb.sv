@@ -2394,28 +2394,152 @@ module braeburn_pi_tb;
     close_case("pi_merge");
   endtask
 
-  // Three one-sector commands complete in the reverse of their submission
-  // order, so that the status head, which looks three entries ahead, is
-  // taken in consecutive cycles. Each status must leave 12 cycles after its
-  // command's last verdict or a cycle after the status before it, whichever
-  // is later.
-  task automatic latency_status_order();
-    int commands[3];
+  // The second PI of a pair merges into its bank's write as well. The PIs
+  // of a command come in two metadata reads, the last two PIs in the second
+  // read, sent right after the first, so that the pair often starts as the
+  // last data update of the last slot is written. Slots of bank 2 give the
+  // reference and slots of bank 3 are compared with it: where both reads'
+  // beats cross the same numbers of cycles after the data beat, the verdict
+  // must leave within one cycle of the same number of cycles after it. The
+  // cycle allowed is one that release 2.0's RTL shows between the two banks
+  // in the whole latency run (two trials in 16), whose cause was not found;
+  // a second PI that waits instead of merging leaves two cycles later. Bank
+  // 1 is not compared, because its pair starts with a PI of bank 0 (see the
+  // verification document, "Not covered").
+  task automatic latency_pi_pair();
+    int reference[longint];
+    int compared;
+    compared = 0;
+    open_case();
+    for (int trial = 0; trial < 72; trial++) begin
+      int c;
+      int bank;
+      int place;
+      int slot;
+      int base;
+      int tail;
+      int first_read;
+      longint key;
+      longint offset;
+      longint offset_first;
+      longint latency;
+      bank = trial % 2 == 0 ? 2 : 3;
+      place = 2 + (trial / 2) % 6;
+      tail = 64 * (1 + 2 * ((trial / 12) % 2));
+      base = 16 * (trial % 60) + (bank - place + 4) % 4;
+      slot = base + place;
+      first_read = traffic.read_count;
+      c = traffic.add_command(0, place + 1);
+      place_command(c, -1, base);
+      void'(traffic.add_data(c, 0, 512 * place - 1));
+      void'(traffic.add_data(c, 512 * place, 512 * place + 511 - tail));
+      void'(traffic.add_data(c, 512 * place + 512 - tail, 512 * place + 511));
+      traffic.reads[traffic.add_metadata(c, 0, place - 2, 0)].pause = trial / 24;
+      void'(traffic.add_metadata(c, place - 1, place, 0));
+      traffic.finish_command(c);
+      send_in_order(first_read);
+      offset = last_crossed_at[slot] - data_crossed_at[slot];
+      offset_first = last_crossed_at[slot - 2] - data_crossed_at[slot];
+      latency = verdict_at[slot] - data_crossed_at[slot];
+      key = 1000000 * place + 10000 * tail + 100 * offset_first + offset;
+      if (bank == 2)
+        reference[key] = int'(latency);
+      else if (reference.exists(key)) begin
+        compared++;
+        if (latency > reference[key] + 1 || latency < reference[key] - 1)
+          fail($sformatf("slot %0d (bank 3) verdict %0d cycles after its data beat, %0d in bank 2 (PI beats %0d and %0d cycles behind)",
+                         slot, latency, reference[key], offset_first, offset));
+      end
+    end
+    $display("pi_pair: %0d bank 3 trials compared with bank 2", compared);
+    if (compared < 8)
+      fail("bench: fewer than eight bank 3 trials had a bank 2 trial to compare with");
+    close_case("pi_pair");
+  endtask
+
+  // Metadata beats of one PI each, queued behind a backlog of full
+  // metadata beats, for a command whose data has all been sent. pi_ready is
+  // 1 when the unpacker will hold at most one beat with at most six PIs
+  // left, so each of these beats is let in while the one before it is
+  // still held, and the tag map reads a head every second cycle. Each
+  // verdict must leave at most three cycles after the one before it (on
+  // release 2.0's RTL three after the last full beat and two after that).
+  task automatic latency_pi_queue();
+    int c;
+    int backlog;
     int first_read;
     open_case();
     for (int round = 0; round < 2; round++) begin
       first_read = traffic.read_count;
-      for (int i = 0; i < 3; i++) begin
+      c = traffic.add_command(0, 6);
+      place_command(c, -1, 16 * round + 8);
+      backlog = add_backlog(24, 512);
+      void'(traffic.add_data(c, 0, 6 * 512 - 1));
+      send_backlog(backlog);
+      for (int sector = 0; sector < 6; sector++)
+        void'(traffic.add_metadata(c, sector, sector, 0));
+      end_backlog(backlog);
+      traffic.finish_command(c);
+      send_in_order(first_read);
+      for (int sector = 1; sector < 6; sector++) begin
+        int slot;
+        slot = 16 * round + 8 + sector;
+        if (last_crossed_at[slot] >= verdict_at[slot - 1])
+          fail($sformatf("bench: the PI beat of slot %0d crossed at cycle %0d, after the verdict of slot %0d, so it did not queue",
+                         slot, last_crossed_at[slot], slot - 1));
+        if (verdict_at[slot] > verdict_at[slot - 1] + 3)
+          fail($sformatf("slot %0d verdict at cycle %0d, %0d cycles after slot %0d, whose PI beat it queued behind (at most 3)",
+                         slot, verdict_at[slot], verdict_at[slot] - verdict_at[slot - 1], slot - 1));
+      end
+    end
+    close_case("pi_queue");
+  endtask
+
+  // Three one-sector commands complete in the reverse of their submission
+  // order, so that the status head, which looks three entries ahead, is
+  // taken in consecutive cycles. Each status must leave 12 cycles after its
+  // command's last verdict or a cycle after the status before it, whichever
+  // is later. The first two rounds take the command slots that come next.
+  // Then 32 rounds of eight such groups place command slot 8R + G second,
+  // 8R + G + 128 third and 8R + G + 64 at the head, so that every command
+  // slot is looked up in the second and the third place of the status
+  // lookahead once. Their data reads end in error at the first beat, which
+  // keeps the rounds short, and a pause before each later group's data lets
+  // the statuses of the group before it leave first.
+  task automatic latency_status_order();
+    int commands[24];
+    int groups;
+    int first_read;
+    open_case();
+    for (int round = 0; round < 2 + COMMAND_SLOTS / 8; round++) begin
+      groups = round < 2 ? 1 : 8;
+      first_read = traffic.read_count;
+      for (int i = 0; i < 3 * groups; i++) begin
         commands[i] = traffic.add_command(0, 1);
-        place_command(commands[i], -1, 800 + 8 * i + round);
+        if (round < 2)
+          place_command(commands[i], -1, 800 + 8 * i + round);
+        else
+          place_command(commands[i], (8 * (round - 2) + i / 3 + (i % 3 == 0 ? 64 : (i % 3 == 1 ? 0 : 128)))
+                                     % COMMAND_SLOTS, -1);
         void'(traffic.add_metadata(commands[i], 0, 0, 0));
       end
-      for (int i = 2; i >= 0; i--)
-        void'(traffic.add_data(commands[i], 0, 511));
-      for (int i = 0; i < 3; i++)
+      for (int group = 0; group < groups; group++) begin
+        for (int i = 3 * group + 2; i >= 3 * group; i--) begin
+          int r;
+          if (round < 2)
+            r = traffic.add_data(commands[i], 0, 511);
+          else begin
+            r = traffic.add_data(commands[i], 0, 63);
+            traffic.fail_read(r, 0);
+          end
+          if (group > 0 && i == 3 * group + 2)
+            traffic.reads[r].pause = 12;
+        end
+      end
+      for (int i = 0; i < 3 * groups; i++)
         traffic.finish_command(commands[i]);
       send_in_order(first_read);
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 3 * groups; i++) begin
         int slot;
         longint expected;
         slot = traffic.commands[commands[i]].command_slot;
@@ -2687,6 +2811,10 @@ module braeburn_pi_tb;
       latency_alone();
     if (only == "" || only == "pi_merge")
       latency_pi_merge();
+    if (only == "" || only == "pi_queue")
+      latency_pi_queue();
+    if (only == "" || only == "pi_pair")
+      latency_pi_pair();
     if (only == "" || only == "status_order")
       latency_status_order();
     if (only == "" || only == "walk_start")
