@@ -1715,7 +1715,10 @@ Not covered
     lane both granules of a beat pass that stage with the same jump and are
     added at the last stage, so the inversion cancels. This is an argument
     from the RTL, and it holds only while the accumulator reads the lane's
-    result in the cycles of ``lane_valid``.
+    result in the cycles of ``lane_valid`` and after a reset of the lanes.
+    A formal comparison of the lanes with a mutated copy (k-induction, depth
+    13, 30 minutes) ended undecided. It also modelled an inversion in the
+    shifting branch rather than the held value, so it was not kept.
 - ``pi_pair`` compares banks 3 and 2 only. The pair of a bank 1 slot starts
   with a PI of bank 0, and in trial runs of the case its verdicts differed
   from bank 2's by up to three cycles at equal crossing offsets, which was
