@@ -1114,7 +1114,12 @@ unchanged. The cases ``pi_queue`` and ``pi_pair`` and the 32 rounds of
 ``status_order`` add about 4.5 s to the latency run alone (2.8 s before, 7.6 s
 after, in the simulator on an idle machine with the unmutated RTL). The bench
 check then gave 38.6 s, with a draw of mutants and a second bench check
-running beside it, so the runs are close to the 40 s that sign-off asks for.
+running beside it, and 42.8 s in the release run of ``make signoff`` on a
+clean checkout of commit ef64310 (six sign-off jobs), where sign-off notes
+that runs over 40 s in all make ``gatesim`` and ``mutants`` slow. The bench
+is therefore over the time that sign-off asks for whenever the machine is
+loaded. It was not shortened further, because every command slot needs its
+own group in ``status_order``.
 
 The one branch that no run reaches is the ``else`` at line 408 of
 ``pi_tag_map``, which holds a beat in the beat register. Every directed beat
@@ -1727,6 +1732,8 @@ Not covered
   cycle and catches a change only where the second PI loses two.
 - ``pi_queue`` checks a bound (three cycles between queued one-PI beats'
   verdicts) taken from release 2.0's RTL, not an exact cycle.
+- The twelve runs took 42.8 s in all in the release run of commit ef64310,
+  over the 40 s that sign-off asks for (see "Mutants and coverage").
 - The draws with seeds 3 and 4 leave five survivors without a test, all of
   them changes of timing that no run shows beyond a stated bound: the bank 3
   early merge of ``pi_acc_scheduler``, the status reader's turn in

@@ -5,8 +5,10 @@ Each run that decided something has a record in this folder. The releases,
 the runs that signed them off and the figures of release 1.1 beside those of
 release 1.0 are gathered in the record "Release history", and those of
 release 2.0 in the record "Release 2.0".
-``signoff.csv`` holds the main figures of the layout of release 2.0, written by
-``signoff run --record``, against which the sign-off check
+The runs of release 2.1, the ECO on release 2.0's routed database, are in the
+record "Release 2.1". ``signoff.csv`` holds the main figures of both levels,
+``braeburn_pi`` (release 2.0) and ``braeburn_pi_escape_off`` (release 2.1),
+written by ``signoff run --record``, against which the sign-off check
 ``record`` holds later runs. Setup slack is
 at the SS corner, hold at the FF corner once the clock tree is built (before
 it, with ideal clocks, hold is not judged). Overflow is that of global

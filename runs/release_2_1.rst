@@ -189,24 +189,43 @@ spare buffer went to hold.
 Sign-off
 --------
 
-``make signoff`` on a clean checkout of commit 6bebb7b with an empty build
-folder, eight threads and six sign-off jobs, took 116 minutes and ended with
-exit 0. Each level's release run took 53 minutes:
+``make signoff`` ran on a clean checkout of commit ef64310 (a clone beside
+the project, with an empty build folder), after ``make gds eco-gds
+eco-synth`` had built both layouts there in 3 minutes, with eight threads and
+six sign-off jobs. It took 125 minutes and ended with exit 0. The release
+runs took 57 minutes (release 2.0) and 60 minutes (release 2.1):
 
 ::
 
-  SIGNOFF PASS braeburn_pi: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
-  SIGNOFF PASS braeburn_pi_escape_off: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNOFF PASS braeburn_pi: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS braeburn_pi_escape_off: 31 passed; not applicable: antenna, rebuilt, levels
   PASS  frozen       18 of 18 items passed
   PASS  goals        11 of 11 items passed
   PASS  record       19 of 19 items passed
+  note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
 
-``lock`` had nothing to compare in that checkout, because the run stood
-outside the project's usual folder. Each level's own checks ran after its
-release run and passed, and ``make handoff-escape-off`` wrote release 2.1's
-set. The figures below come from the two release runs of this ``make signoff``,
-level ``braeburn_pi`` for release 2.0 and level ``braeburn_pi_escape_off``
-for release 2.1.
+The final DEF of release 2.0 and the ECO's DEF were byte for byte those of
+the project's own build. Each level's own checks ran after its release run
+and passed (router 0 violations, slack, SLVT 6.7 %, rules, floorplan and
+scan, spares with 13 in use, clock report, scan shift of 23,776 flops, the
+four-state reset check and the equivalence proof), and ``make
+handoff-release`` and ``make handoff-escape-off`` wrote both sets, each
+within 25 ps on 1,172 of 1,172 arcs. The figures below, first taken from the
+run on commit 6bebb7b (116 minutes, both levels SIGNOFF PASS with ``lock``
+not applicable outside the project's folder), are the same in this run.
+
+Each level's record was renewed first. The whole run ``signoff run
+signoff/braeburn_pi.toml --record -j 6`` on commit 635541f took 57 minutes,
+ended ``SIGNOFF PASS braeburn_pi: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record`` and wrote 17 figures, the same values as
+the record of commit 9c216eb, so ``runs/signoff.csv`` did not change.
+``signoff run signoff/braeburn_pi_escape_off.toml --record --only bench``
+wrote that level's four bench figures, also unchanged. Its other figures
+come from its whole ``--record`` run of commit 6bebb7b, on the same layout.
+
+The twelve testbench runs took 42.8 s (release 2.0) and 46.9 s (release
+2.1, with its escape-off cases) in these release runs, over the 40 s that
+sign-off asks for. The three latency cases of Y2 add about 4.5 s.
 
 .. list-table:: Release 2.0 and release 2.1
    :header-rows: 1
