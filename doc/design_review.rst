@@ -300,7 +300,8 @@ the Braeburn-PI verification.
      - The planned size of about 80,000 instances did not match the 113,215
        synthesized cells of the frozen RTL.
      - The specification's "Size" section gives the per-unit breakdown and
-       the corrected size.
+       the measured counts beside the planned 80,000 instances, with the
+       per-command counters as the cause of the excess.
      - ``scripts/size_by_unit.py``
    * - V9
      - low

@@ -1240,6 +1240,17 @@ registers.
 Size
 ----
 
+Braeburn-PI is planned at about 80,000 instances and 28 memories. Sign-off
+lets the synthesized netlist hold at most 1.5 times the planned size, 120,000
+cells with buffers and tie cells set aside. Release 2.0 synthesizes to 105,536
+cells (104,941 as sign-off counts them) and its layout holds 123,269 placed
+cells, 1,904 spares among them. The patched copy of release 2.1 synthesizes to
+105,504 cells (104,942). The synthesized netlist is therefore 32 % and the
+placed netlist 54 % above the planned size. The excess is the per-command
+counters of the completion tracker. In the breakdown of release 1.0's RTL
+below they take 46,093 of 113,215 cells, and the rest of the design takes
+67,122.
+
 The frozen RTL (commit d9d851c) synthesizes with ``LANES`` = 1 to 113,215
 cells and the 28 memories. Of the cells, 25,236 are registers and 10 are clock
 gates, and together they take 16,523.1 um2 by their Liberty views, against
@@ -1394,11 +1405,6 @@ Fillers, decaps, taps and memories are left out. The flow removed or replaced
      - 653
    * - total
      - 143,541
-
-The planned size is therefore about 113,000 synthesized cells and 28 memories,
-and about 144,000 placed cells, in place of the earlier estimate of about
-80,000 instances. The per-command counters alone take 46,093 cells, and the
-rest of the design takes 67,122. The limit of 160,000 cells stands.
 
 The scheduling that bounds the verdict latency under bank contention replaced
 the lane queue's 15 entries with one hold register and removed the lane

@@ -6,7 +6,9 @@ the runs that signed them off and the figures of release 1.1 beside those of
 release 1.0 are gathered in the record "Release history", and those of
 release 2.0 in the record "Release 2.0".
 The runs of release 2.1, the ECO on release 2.0's routed database, are in the
-record "Release 2.1". ``signoff.csv`` holds the main figures of both levels,
+record "Release 2.1". The size check of both levels against the requirements'
+planned 80,000 instances is in the record "Size against the planned 80,000
+instances". ``signoff.csv`` holds the main figures of both levels,
 ``braeburn_pi`` (release 2.0) and ``braeburn_pi_escape_off`` (release 2.1),
 written by ``signoff run --record``, against which the sign-off check
 ``record`` holds later runs. Setup slack is
