@@ -205,8 +205,9 @@ synchronous reset in its own domain. The ready outputs are the exception.
 ready registers, and it has no hold check.
 
 At power-on both resets must be asserted together for at least four cycles of
-each clock, with both clocks running. Only this clears the per-tag state from
-an unknown start. After power-on, either reset can be asserted alone.
+each clock, with both clocks running. They may then be released in either
+order. Only this clears the per-tag state from an unknown start. After
+power-on, either reset can be asserted alone.
 
 .. list-table:: A reset of one domain
    :header-rows: 1
@@ -226,8 +227,9 @@ an unknown start. After power-on, either reset can be asserted alone.
        cycles after its command packet.
    * - ``host_rst_n`` alone
      - ``cpl_ready`` falls at once and the FIFO is emptied. ``tag_ready``
-       falls within six core cycles. Every tag in flight whose last beat has
-       not left the FIFO is ended as if with ``cpl_error``.
+       falls within 2.0 ns plus four core cycles (about 5.0 ns). Every tag in
+       flight whose last beat has not left the FIFO is ended as if with
+       ``cpl_error``.
      - ``cpl_ready`` and ``tag_ready`` rise once every such tag has ended
        and the reset handshake between the domains is closed. A beat
        presented in the first cycle in which ``cpl_ready`` is high is taken.

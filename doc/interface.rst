@@ -35,8 +35,9 @@ Clocks and resets
      - Asynchronous, active low. Resets the host side and the link state.
 
 At power-on both resets must be asserted together for at least four cycles of
-each clock, with both clocks running. That is the only reset that clears the
-per-tag state from an unknown start.
+each clock, with both clocks running. They may then be released in either
+order. That is the only reset that clears the per-tag state from an unknown
+start.
 
 Ports
 -----
@@ -91,7 +92,10 @@ depend on ``cpl_valid``.
 Windows are aligned to 64 bytes in the transfer's byte space, so a data window
 never holds bytes of two sectors. Beats of one tag arrive in order of
 ``cpl_offset`` but may leave windows out while the tag is open only if those
-windows belong to another read. Beats of different tags interleave freely.
+windows belong to another read. A data window can arrive in more than one beat
+of its read, with the same ``cpl_offset`` and disjoint byte ranges, as when a
+completion boundary of the host cuts it. Beats of different tags interleave
+freely.
 
 Command port (``cmd_``, core_clk, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +240,9 @@ are both 1.
 of its tag's state and of its command's mark. An allocation first presented in
 cycle 0 is taken in cycle 3 at the earliest. With the three low cycles after a
 take, two allocations are taken at least four cycles apart. A presented
-allocation must stay unchanged until it is taken.
+allocation must stay unchanged until it is taken. An allocation presented
+when ``core_rst_n`` falls is withdrawn, because the reset discards its
+command.
 
 Map entry (``tag_entry``):
 
@@ -324,7 +330,9 @@ Status port (``sts_``, core_clk, east edge)
    * - ``sts_valid``
      - 1
      - A command's status, at most one a cycle, in submission order, 12 core
-       cycles after the command's last verdict at the earliest.
+       cycles after the command's last verdict at the earliest. A backlog of
+       complete commands leaves up to three statuses in consecutive cycles
+       and then none for at least two cycles.
    * - ``sts_command``
      - 8
      - Command slot.
@@ -554,6 +562,11 @@ completes the sector leaves the completion FIFO, whatever the order of the
 beats and whichever banks (slot mod 4) they share. The Braeburn-PI
 specification derives the bound under "Latency".
 
+A beat is written to the FIFO on the host edge after its transfer. When it
+finds the FIFO empty and the beat register free, it is read on the eighth core
+edge after that write, and a metadata beat on the ninth. Each is one edge
+later when a synchronizer stage misses its edge.
+
 Where requests meet
 -------------------
 
@@ -571,11 +584,13 @@ Where requests meet
      - Up to two are applied in that cycle.
    * - PI arrives before, between or after a sector's data beats
      - Free. The verdict leaves once both are complete.
-   * - A beat of a tag that is neither in flight nor a discard tag
+   * - A beat of a tag that is neither in flight nor a discard tag as the
+       beat leaves the completion FIFO
      - Dropped. No table changes.
-   * - A beat of a tag after the tag's last or error beat, before the tag is
-       allocated again
-     - Dropped. No table changes.
+   * - A beat of a tag after the tag's last or error beat, that leaves the
+       completion FIFO before the tag is allocated again
+     - Dropped. No table changes. A stray beat still in the FIFO when its tag
+       is allocated again is taken as a beat of the new read.
    * - A metadata beat with no whole PI between ``cpl_first_byte`` and
        ``cpl_last_byte``
      - No table changes. Its ``cpl_last`` or ``cpl_error`` still ends the tag.
@@ -592,6 +607,9 @@ Where requests meet
    * - A command packet for a command slot whose status is on ``sts_`` in
        that cycle
      - Taken. The slot is released before the new command takes it.
+   * - A command packet naming sector slots whose verdicts are on ``vrd_``
+       in that cycle
+     - Taken. Those slots are free.
    * - Two commands complete in one cycle, or out of submission order
      - Status leaves in submission order, one a cycle.
    * - A data beat or PI for a slot that is not awaiting a verdict
@@ -643,6 +661,8 @@ Core reset alone
 - A verdict already under way can still be seen on ``vrd_`` at the first two
   core edges after ``core_rst_n`` falls, and a status on ``sts_`` at the
   first. Later edges show no verdict or status of a discarded command.
+- An allocation presented when ``core_rst_n`` falls is withdrawn, because
+  the reset discards its command.
 - ``cmd_ready`` and ``tag_ready`` stay low during the reset and a sweep of
   256 cycles that clears the partial CRC and count and flag tables.
   ``cmd_ready`` rises on the 260th core edge after ``core_rst_n`` rises, and a
@@ -654,10 +674,12 @@ Host reset alone
 
 - ``cpl_ready`` falls at once. The FIFO is emptied, and the beats in it are
   lost.
-- ``tag_ready`` falls within six core cycles (about 4.2 ns) of the fall of
-  ``host_rst_n``. An allocation taken before it fell counts as in flight.
-  A read that was not on the link when ``host_rst_n`` fell must never be
-  issued, because its tag is ended by the reset and can be allocated again.
+- ``tag_ready`` falls within 2.0 ns plus four core cycles (about 5.0 ns) of
+  the fall of ``host_rst_n``. An allocation taken before it fell counts as in
+  flight. A read that was not on the link when ``host_rst_n`` fell must never
+  be issued, because its tag is ended by the reset and can be allocated again.
+- The link drops every read that was on it when ``host_rst_n`` fell, so no
+  beat of such a read is presented afterwards.
 - Every tag in flight whose last beat has not left the FIFO is ended through
   the update stream, behind the updates already in it, as if its last beat
   had arrived with ``cpl_error``. Discard tags are cleared. Other command and
@@ -668,6 +690,12 @@ Host reset alone
 - ``tag_ready`` and ``cpl_ready`` rise again only after every one of those
   tags has ended. A beat presented in the first cycle that ``cpl_ready`` is
   high is taken.
+- The tag ending takes about one core cycle for each tag up to the highest one
+  in flight and one more for each tag in flight, and up to three more for a
+  metadata read that follows four or more data reads in tag order. With no tag
+  in flight ``cpl_ready`` is high again 9 to 13 host edges after
+  ``host_rst_n`` rises. With every tag in flight it stays low for at most
+  about 2.0 us.
 - A host reset that strikes while the handshake of the one before is still
   closing is handled as a new one, and ``cpl_ready`` stays low until its
   tag ending is done.

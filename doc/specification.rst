@@ -561,7 +561,10 @@ walks take turns step by step. A host reset ends tags as transfer errors, so a
 command whose final allocation had not been taken completes only once it is.
 
 The status head looks up the completion of the first three ring entries two
-cycles ahead, so heads can be taken in consecutive cycles. A take releases the
+cycles ahead, so up to three heads can be taken in consecutive cycles. An
+entry that reaches the read-ahead after those three waits two cycles for its
+own lookup, so a backlog of complete commands leaves in runs of three
+statuses with at least two idle cycles between runs. A take releases the
 slot through a register. The status, {flags[3] or transfer error, flags[2:0]},
 is then gathered from the released slot in three registered steps and crosses
 to the ``sts_`` pins in a stage of its own. It leaves six cycles after its head
@@ -1118,8 +1121,17 @@ rises. Seeing the acknowledge, it enters the settling states on the third and
 fourth edges and drops the request on the fifth. The core needs at least two
 core cycles to see the request low and drop the acknowledge, and the host's
 synchronizer then takes two edges, so ``cpl_ready`` is set on the eighth host
-edge after ``host_rst_n`` rises at the earliest and never while the
-acknowledge is still high.
+edge after ``host_rst_n`` rises at the earliest. A core reset that clears the
+acknowledge during the settling states lets the host side take the low
+acknowledge in its release state as the close, so ``cpl_ready`` can then be
+set on the sixth edge. Without a core reset, ``cpl_ready`` is never set while
+the acknowledge is high. When the core leaves such a reset while it still sees
+the request, it raises the acknowledge again two core cycles later and drops
+it once it sees the request low, so the acknowledge can be high for a few core
+cycles after ``cpl_ready`` is set. This is harmless, because the core holds
+its read pointer and its copy of the write pointer at zero while it sees the
+request, the core reset has freed every tag and ``tag_ready`` stays low
+through the sweep.
 
 An acknowledge that is still high can be trusted only while the request never
 fell. A host reset that arrives after the request has dropped therefore waits

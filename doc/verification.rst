@@ -155,8 +155,11 @@ only after their last beats.
 
 At the fall of ``host_rst_n`` the model ends every tag in flight as a transfer
 error of its command, and so does it for an allocation taken in the five core
-edges before ``tag_ready`` must be low, since the interface lets it fall
-within six core cycles. The bench sends no more beats of those reads. The model cannot tell which accepted beats the core had read
+edges before the bench requires ``tag_ready`` to be low, six core cycles
+after the fall. The interface allows 2.0 ns plus four core cycles (about
+5.0 ns), of which one core cycle is for a synchronizer stage that misses its
+edge. That never happens in simulation, where ``tag_ready`` is low by the
+sixth core edge after the fall. The bench sends no more beats of those reads. The model cannot tell which accepted beats the core had read
 when the reset struck. A command that had a tag in flight, or a tag whose last
 beat was taken less than 400 ns before the reset, may therefore give each of
 its sectors either its normal verdict or an error walk verdict, but exactly
@@ -532,9 +535,12 @@ come first, because the first failed assertion stops the run.
        so that every command slot is looked up once in the second and once
        in the third place of the status lookahead
      - Each status leaves 12 cycles after its command's last verdict or one
-       cycle after the status before it, whichever is later (Braeburn-PI
-       specification, Completion tracker: the head looks up the first three
-       ring entries ahead, so heads are taken in consecutive cycles)
+       cycle after the status before it, whichever is later. A group holds
+       three commands, and the head looks up the first three ring entries
+       ahead, so up to three statuses leave in consecutive cycles
+       (Braeburn-PI specification, Completion tracker). A longer backlog
+       leaves in runs of three with at least two idle cycles between. The
+       rule does not allow for that, and the case passes with it
    * - ``walk_start``
      - Commands of 1, 2, 5 and 8 sectors on command slots 0 to 3, the first
        allocation presented as the command is taken. First each alone, then

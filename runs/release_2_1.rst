@@ -227,6 +227,25 @@ The twelve testbench runs took 42.8 s (release 2.0) and 46.9 s (release
 2.1, with its escape-off cases) in these release runs, over the 40 s that
 sign-off asks for. The three latency cases of Y2 add about 4.5 s.
 
+Every memory view that the flow and sign-off read is typical only and derated
+by 10 % in the constraints, so the setup slack of a path that starts or ends
+at a memory is an estimate. The worst such path of both levels is bank 3's
+flag memory read into the verdict compare, at +54.8 ps. The figure comes from
+sign-off's SS endpoint table (``timing/func/SS/sta.tsv``) of ``signoff run
+signoff/NAME.toml --only corners,parasitics,slack`` on each level, on the
+layouts that ``make ci`` built from a clean checkout of commit cd103c4, whose
+worst setup slack equals that of the release runs (+46.716 ps and
++46.077 ps). Both runs passed ``slack`` (42 of 42 items), ended ``SIGNOFF
+PARTIAL`` as ``--only`` runs do, and printed the note ``paths that touch
+fakeram7_256x32, fakeram7_256x34, fakeram_256x64 and 1 more are estimates:
+the timing views are typical only``. The table gives each endpoint's worst
+path, so a memory path to an endpoint below +54.8 ps (two in release 2.0
+and four in release 2.1, all fed by the ``cmd_valid`` and ``tag_id`` ports)
+would not show in it::
+
+  0.054802  u_accumulator.u_verdict.compare[0][58]$_DFF_P_/D  u_accumulator.g_bank[3].u_bank.u_flags.u_ram/rd_out[1]
+  0.068500  u_accumulator.g_bank[3].u_bank.u_flags.u_ram/wd_in[12]  u_accumulator.g_bank[3].u_bank.u_flags.u_ram/rd_out[0]
+
 .. list-table:: Release 2.0 and release 2.1
    :header-rows: 1
 
@@ -236,6 +255,9 @@ sign-off asks for. The three latency cases of Y2 add about 4.5 s.
    * - Setup at SS, worst path
      - +46.7 ps
      - +46.1 ps (``escapes[0]`` through the spare inverter and NAND2)
+   * - Setup at SS, worst path at a memory (estimate)
+     - +54.8 ps
+     - +54.8 ps
    * - Hold at FF
      - +4.8 ps
      - +4.8 ps
