@@ -175,7 +175,7 @@ byte. Sign-off ran twice on it:
      - +63.2 ps, a flag memory path (estimate)
      - +46.7 ps
    * - Setup slack, SS, worst path at a memory (estimate)
-     - +63.2 ps
+     - the same path
      - +54.8 ps
    * - Hold slack, FF, both modes
      - +5.8 ps
@@ -239,11 +239,9 @@ setup path from the port carries them. In release 1.0 the
 port drove its input buffer directly and no ``cmd_valid`` path was among the
 15 worst. The logic of the count did not change with the escape. The next
 worst paths (+53.8 ps to +54.9 ps) are the same port's packet registers, a
-bank's flag memory read into the verdict compare (+54.8 ps in the slack run
-of the record "Release 2.1"), and the tag port.
-Every memory view is typical only and derated by 10 % in the constraints, so
-the slack of a path that starts or ends at a memory is an estimate. Release
-1.0's worst path is one of them. The hold
+bank's flag memory read into the verdict compare (+54.8 ps, an estimate like
+every memory path, in the slack run of the record "Release 2.1"), and the tag
+port. The hold
 margin is set by the same kind of path as in release 1.0, the ``cpl_data``
 inputs into the host side's write data registers (+4.8 ps at ``cpl_data[405]``
 against +5.8 ps at ``cpl_data[5]``). Neither figure was tuned further, because
